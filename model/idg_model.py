@@ -193,14 +193,16 @@ def parse_vis_stream(beats):
         effective = min(max(count, 1), MAX_COUNT)
         expected_last = count - 1 if count else -1
 
-        # Data beats beyond the effective count are taken and dropped until tlast.
+        # Beats beyond the header's count are taken and dropped until tlast, so a
+        # count of 0 always runs as one zero visibility.
+        stored = min(count, MAX_COUNT)
         visibilities = []
         end = -1 if header_last else None
         index = 0
         while end is None and position < len(beats):
             tdata, tlast = beats[position]
             position += 1
-            if index < effective:
+            if index < stored:
                 visibilities.append(split_vis_word(tdata))
             if tlast:
                 end = index

@@ -252,7 +252,7 @@ class StreamTest(unittest.TestCase):
         passes, error = model.parse_vis_stream(beats + model.vis_packet(model.vis_header(0, True, True), []))
         self.assertTrue(error)
         self.assertEqual(len(passes), 2)
-        self.assertEqual(passes[0]["visibilities"], visibilities[:1])
+        self.assertEqual(passes[0]["visibilities"], [(0, 0, 0, 0, 0)])
 
     def test_early_tlast_on_header(self):
         beats = model.vis_packet(model.vis_header(3, True, True), [])
