@@ -1,0 +1,616 @@
+================
+Vouvray-IDG plan
+================
+
+Vouvray-IDG is the image-domain gridder of our imaging processor, a hard macro
+on ASAP7 at 1.125 GHz (889 ps). It is built as eight copies of one hardened
+tile (``idg_tile``) under a top level (``idg_top``) that holds the nine SRAMs,
+the three streams and the control. We plan about 216,000 placed cells, 25,000
+in each tile and 16,000 of the top's own. The behaviour at the ports and
+registers is specified in *Vouvray-IDG interface*. This plan adds the
+structure, the clocking, the floorplan, the power grid and the budgets that
+the flow works to.
+
+Figures marked *estimate* are hand figures from the kit's Liberty or from the
+cell counts, and figures that rest on the SRAMs' Liberty are estimates in any
+case, because it is typical-only. Figures that the flow measures go in
+`Measured figures`_ and are empty until it has run.
+
+Units and levels
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Level
+     - Function
+   * - ``idg_lane``
+     - tile
+     - phase, quarter-wave table, complex multiply, 40-bit accumulate with
+       clear
+   * - ``idg_tile``
+     - tile
+     - one stage of each chain, ``LANES`` lanes, return insertion, clock gates
+   * - ``clock_div``
+     - top
+     - ``axil_clk`` as a gated branch of ``clk``, opened by ``axil_phase``
+   * - ``axil_regs``
+     - top
+     - AXI4-Lite slave and register file on ``axil_clk``
+   * - ``vis_in``
+     - top
+     - visibility ingress, header check, writes the visibility banks
+   * - ``scr_in``
+     - top
+     - screen ingress, writes the screen banks
+   * - ``feeder``
+     - top
+     - pass sequencer and n-term arbiter, drives the forward chain
+   * - ``post``
+     - top
+     - end of the return chain, rounding, screen products, accumulator
+       read-add-write of pixel pairs
+   * - ``drain``
+     - top
+     - reads the accumulators onto the subgrid stream
+   * - wrappers
+     - both
+     - ``sram_256x128``, ``sram_64x256``, ``clock_gate``, ``sync_reset``
+
+The instances at the top are ``u_tile0`` to ``u_tile7``, ``u_clock_div``,
+``u_axil_regs``, ``u_vis_in``, ``u_scr_in``, ``u_feeder``, ``u_post`` and
+``u_drain``, with the SRAMs listed under `Memories`_.
+
+``LANES`` is 2. With one lane a tile a pass takes 32,768 cycles and misses the
+throughput target, so ``LANES = 1`` is synthesized once for its cell count
+only.
+
+Chains
+======
+
+Both chains run west to east through a tile in its own frame, with exactly one
+register stage a tile, and both are flop to flop between tiles. The forward
+chain (111 bits) carries one visibility a cycle and the n-term deliveries. The
+return chain (92 bits) carries the lane sums. The bit fields and the tile's
+rules are in *Vouvray-IDG interface*, section The tiles.
+
+- The forward chain leaves the feeder in the west column, enters ``u_tile0``
+  and runs east through row 1. It turns north in the U-turn column at the east
+  end and runs west through row 2, which is rotated by 180 degrees, to
+  ``u_tile7``.
+- The return chain starts idle at ``u_tile0`` and follows the same path. It
+  leaves ``u_tile7`` into the west column, where it is registered, and reaches
+  ``post`` at the east end of the SRAM band over a bus of about 400 um on M6
+  with repeaters.
+- The return input is the one chain input that does not go straight to a
+  flop. It passes the 2:1 insertion select first, and the tile's input budget
+  covers it.
+
+The broadcast from the visibility SRAM to the last tile takes at most 11
+cycles: the SRAM read, the feeder's output register, eight tile stages and one
+spare, which the feeder may spend on a register in the west column ahead of
+``u_tile0``. Sums of a group leave ``u_tile7`` within about 24 cycles of the
+first, and a group lasts at least 32, so the return chain always has slack.
+
+Memories
+========
+
+All nine memories are single-port macros of the ASAP7 platform, reached only
+through the wrappers. Their Liberty is typical-only, so their timing carries a
+10% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 16 36
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_vis0``, ``u_vis1``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - visibilities of a pass, ping-pong
+   * - ``u_scr_p0``, ``u_scr_p1``, ``u_scr_q0``, ``u_scr_q1``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - station screens, ping-pong per pass
+   * - ``u_acc0``, ``u_acc1``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - subgrid accumulators, pixels 0 to 511 and 512 to 1023
+   * - ``u_nterm``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - n-term table, one word a group, written over AXI4-Lite
+
+Both macros have their signal pins on M4 along one edge and their supply
+stripes on M4 across the macro, and both obstruct M1 to M4. The platform ships only an empty stub for
+fakeram7_64x256, so we write its behavioural model (a write replaces the word,
+and a read in a write cycle returns the old word).
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 38 32
+
+   * - Mode
+     - ``clk``
+     - ``axil_clk``
+     - ``scan_en``
+   * - ``func``
+     - 889 ps
+     - 1,778 ps, generated on the ``clock_div`` gate output, edges 1 2 5
+     - 0 by case analysis
+   * - ``shift``
+     - 5 ns
+     - not defined, the gate passes every ``clk`` edge
+     - a timed input
+
+``axil_clk`` is divided inside the block because an outside divider would sit
+35 to 90 ps behind ``clk`` and share no tree with it, which nothing budgets.
+The gate opens for one ``clk`` pulse in every two cycles, so its output rises
+with ``clk`` edge 1, falls with edge 2 (the next falling edge) and rises again
+at edge 5. We therefore define it with ``-edges {1 2 5}``. A
+``-divide_by 2`` clock would fall at edge 3, a rising edge of ``clk`` that the
+gate never produces. The clock is placed on the gate's output pin, so its path
+shares the ``clk`` tree up to the gate and the tree builder balances it with
+everything else.
+
+``scan_en`` is set to 0 by case analysis in ``func`` only, where the chip
+holds it low. In ``shift`` it stays a timed input because OpenSTA passes no
+edge through a clock gate whose test enable is held at 1, which would leave
+every gated register and its scan hop untimed. Its own paths to the gates'
+enable pins are timed in ``shift``.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and runs as a balanced spine along the channel
+between the two tile rows. Every tile has its clock pin on its own north edge,
+so all eight face the spine. Each tile builds its own tree with at most 350 ps
+of insertion. The top's tree is balanced to the tile flops, and the skew
+across all tiles and the top stays within 100 ps at both corners. The SRAM
+clock pins are connected to the register tree after clock tree synthesis.
+Clock gates are placed by the ``clock_gate`` wrapper wherever a register group
+has an enable.
+
+Scan
+----
+
+Scan is full. Every flop is a scan flop, stitched by location in the flow into
+two chains a tile and four at the top (``scan_in[2t+c]`` for chain ``c`` of
+tile ``t``, ``scan_in[19:16]`` at the top). In ``shift`` every flop is clocked
+by ``clk`` through the same tree, so no lockup latches are needed.
+
+Floorplan
+=========
+
+::
+
+    north
+    +--------+-----------+-----------+-----------+-----------+----+
+    |        | T7  R180  | T6  R180  | T5  R180  | T4  R180  |    |
+    |  west  |--------------- clock spine channel -----------| U  |
+    |  col   | T0  R0    | T1  R0    | T2  R0    | T3  R0    |    |
+    +--------+-----------+-----------+-----------+-----------+----+
+    | nterm  | vis0 vis1 | scr_p0 scr_p1 scr_q0 scr_q1 | acc0 acc1 |
+    | feeder | vis_in    | scr_in                      | post drain|
+    +-------------------------------------------------------------+
+    south pins, west to east: visibility, screen, subgrid
+
+Tile
+----
+
+We take 0.13 um2 as the mean cell area of this datapath-heavy netlist (a scan
+flop is 0.36 um2, a full adder 0.20, a two-input NAND 0.06). At the starting
+utilization of 58% a tile of 25,000 cells needs::
+
+    25,000 x 0.13 um2 / 0.58 = 5,603 um2,   side 74.9 um
+
+We start with a square tile of 278 rows of 0.27 um and 1,390 sites of
+0.054 um, 75.06 x 75.06 um. The size is fixed from the first synthesis.
+
+A tile has 203 chain pins on each of its east and west edges (111 forward,
+92 return), on M4 and M6, each east pin within one track of its west
+partner's offset. With half of them on each layer at a pitch of 0.192 um
+(four M4 tracks, three M6 tracks), each layer needs about 20 um of the 75 um
+edge. Its other 10 signal pins
+(``clk``, ``rst``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``,
+``tile_id[2:0]``) lie on its own north edge on M5.
+
+Channels
+--------
+
+- Tiles in a row abut across 2 um channels, so a chain hop inside a row is a
+  straight wire of a few microns.
+- The two rows are 8 um apart. This channel carries the clock spine, the
+  registered reset copy of each tile and the scan and strap connections.
+- The U-turn column at the east end is 10 um wide. The U-turn wire from
+  ``u_tile3`` to ``u_tile4`` is ``158 - 2y`` um long for a chain pin ``y`` um
+  above the tile's own south edge, plus the width of the column. We budget
+  its worst case of about 158 um, so any pin band works, and a band nearer the
+  spine shortens it.
+
+Outline
+-------
+
+The outline follows from the tile rows, the two columns and the SRAM band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Width
+     - um
+   * - west column (``u_nterm`` 33.25, its pin channel 6, halos 4)
+     - 44
+   * - four tiles
+     - 300.2
+   * - three channels in a row
+     - 6
+   * - U-turn column
+     - 10
+   * - total
+     - 360
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Height
+     - um
+   * - south strip for the stream port registers
+     - 15
+   * - halos above and below the SRAMs
+     - 4
+   * - SRAMs standing upright
+     - 84
+   * - channel between the band and row 1
+     - 4
+   * - two tile rows
+     - 150.1
+   * - channel between the rows
+     - 8
+   * - total
+     - 265
+
+The starting outline is therefore about 360 x 265 um. The top's own cells
+(16,000 x 0.13 um2, about 2,100 um2) fill only a small part of it, because
+its size is set by the tile rows and the 84 um SRAMs. The west column needs
+only about 20 um for its logic and the 203 chain wires that turn there. It is
+made 44 um wide so that ``u_nterm`` fits below it at the west end of the band.
+The outline is fixed at RTL freeze.
+
+SRAM band
+---------
+
+The eight 256x128 macros stand upright in facing pairs that share one pin
+channel of 6 um. The western macro of a pair is mirrored so that its pins
+face east, and the eastern one keeps its pins on the west. ``u_nterm`` is
+mirrored the same way and has a pin channel of its own. From west to east the
+band holds ``u_nterm``, the visibility pair, the two screen pairs and the
+accumulator pair, in the order of the stream pins below them. The logic of
+each unit sits beside the macros it serves: ``feeder`` and ``vis_in`` by
+``u_nterm`` and the visibility pair, ``scr_in`` by the screen pairs, ``post``
+and ``drain`` at the east end by the accumulators.
+
+The west column holds the clock and reset entry, ``clock_div``,
+``axil_regs``, the feeder's last stage and the end of the return chain.
+
+Pins
+----
+
+- South edge: the 393 stream pins in the data mover's order, as given in
+  *Vouvray-IDG interface*, section Stream pin order. Each stream's pins are
+  centred below the banks it uses.
+- West edge: ``clk``, ``rst_n``, ``axil_phase``, ``axil_rst_n``, the
+  AXI4-Lite port and the scan ports.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Signals
+     - Supplies
+   * - tile
+     - M1 to M6. Chain pins on M4 and M6, north pins on M5
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+   * - top
+     - M1 to M7. Stream buses cross the band on M5 and M7, the return bus on
+       M6
+     - M8 and M9 mesh, M7 vias, M5 and M6 straps
+
+Power plan
+==========
+
+- A tile has M1 and M2 rails, M5 and M6 straps and its supply pins on M6, with
+  nothing above.
+- The top has an M8 and M9 mesh. It reaches its own standard cells through M7
+  vias, placed with a cut pitch, onto M5 and M6 straps over every area of the
+  top's cells, whose M1 and M2 rails they feed. M8 alone would meet the rails
+  only where it lies exactly above one.
+- Each tile gets a macro grid for its orientation, because the rotated row
+  reverses the order of every VDD and VSS pair of M6 pins, and one pattern
+  cannot land on the right net in both rows.
+- The SRAMs get M5 straps over their M4 supply pins.
+
+The specification allows 3% static drop on each rail. The drops of the two
+levels add, so we share the limit out as 0.5% inside a tile and 2.5% at the
+top, taking 4 mW for each SRAM. A hand estimate at about 1.5 W/mm2 over the
+tile rows gives about 0.2% inside a tile, which is fed from M6 pins on every
+strap and is only 75 um across. The same estimate with one source point a
+bump at a 50 um pitch gives about 2.7% at the top, above its share. We
+therefore take as sources the M9 strap segments under each bump pad, which
+spreads the current, and set the bump pitch from the ``ir`` run. All three
+figures are estimates.
+
+Budgets
+=======
+
+Top ports
+---------
+
+Port delays count from the mean clock arrival at the port registers, with no
+minimum delay other than 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 18 32
+
+   * - Ports
+     - Mode
+     - Max delay
+     - Left inside the block
+   * - streams, ``axil_phase``, scan ports
+     - ``func``
+     - 355 ps, ``clk``
+     - 889 - 355 - 27 = 507 ps
+   * - AXI4-Lite
+     - ``func``
+     - 890 ps, ``axil_clk``
+     - 1,778 - 890 - 27 = 861 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``shift``
+     - 1,000 ps, ``clk``
+     - 5,000 - 1,000 - 27 = 3,973 ps
+
+The uncertainty is 27 ps for setup and 8 ps for hold in both modes. Cells and
+nets carry 5% early and late derates, and the SRAMs 10%. Setup is checked at
+SS (0.63 V, 100 C) and hold at SS and FF.
+
+Chain hop
+---------
+
+A chain hop runs from a flop in one tile to a flop in the next, each behind
+its own tile's tree. Both ends are the same tile design, so their insertion
+delays cancel apart from the skew. At SS, with figures taken from the kit's
+Liberty for an RVT scan flop and buffer (estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Setup at SS
+     - ps
+   * - clock to output of the launch flop
+     - 90
+   * - wire, flop to east pin, 2 um channel, west pin to flop
+     - 25
+   * - hold pads
+     - 150
+   * - setup of the capture flop
+     - 45
+   * - 5% derate on the data path
+     - 15
+   * - hop
+     - 325
+   * - setup uncertainty
+     - 27
+   * - skew between tiles
+     - 100
+   * - total
+     - 452
+   * - slack against 889 ps
+     - 437
+
+The hold pads come from the fast corner. At FF the capture tile's clock may
+arrive up to about 40 ps after the launch tile's, so the data must take:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Hold at FF
+     - ps
+   * - skew, capture clock late
+     - 40
+   * - hold time of the capture flop
+     - 10
+   * - hold uncertainty
+     - 8
+   * - required delay, pin to flop
+     - 58
+
+We give no credit for the launch flop's clock to output at FF (about 35 ps),
+which keeps it as margin. About 60 ps of pads at FF are about 150 ps at SS,
+because a buffer is about two to two and a half times slower there.
+
+Tile ports
+----------
+
+The tile's port budgets are derived from the hop, against the mean clock
+arrival at the tile's own port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Max
+     - Min
+     - Note
+   * - ``fwd_in_*``, ``ret_in_*``
+     - 450 ps
+     - -40 ps
+     - hold budget for tile-to-tile skew
+   * - ``fwd_out_*``, ``ret_out_*``
+     - 450 ps
+     - 0
+     -
+   * - ``rst``, ``tile_id``, ``scan_en``, ``scan_in``
+     - 450 ps
+     - 0
+     - ``tile_id`` is a static strap but stays constrained
+   * - ``scan_out`` in ``shift``
+     - 1,000 ps
+     - 0
+     -
+
+A 450 ps outside share leaves ``889 - 27 - 450 = 412`` ps inside the tile on
+each side. The output side needs about 107 ps (clock to output, wire and
+derate) and the input side about 217 ps (wire, pads, setup and derate), plus
+about 20 ps for the return select (estimates). Seen from one tile, the outside
+share must hold the other tile's part, the wire between them and the skew:
+
+::
+
+    input:   107 + 80 (U-turn) + 100 (skew) = 287 ps  <=  450 ps
+    output:  217 + 80 (U-turn) + 100 (skew) = 397 ps  <=  450 ps
+
+The minimum input delay of -40 ps lets the data change 40 ps before the
+tile's own clock edge. With the launch flop's clock to output kept as margin
+it covers about 75 ps of tile-to-tile skew at FF, where the 100 ps skew at SS
+shrinks to about 45 ps.
+
+Note that the two budgets check each tile alone and are not a split of one
+period: 450 + 450 exceeds 889 - 27 by 38 ps before any skew, so two tiles that
+each used their whole 412 ps would fail the hop. The hop is expected at about
+330 ps, and the flat timing run across all eight tiles is the check of every
+hop.
+
+Long wires
+----------
+
+- The U-turn hop (at most about 158 um) is repeated at the top. We expect 60
+  to 80 ps at SS, which the outside shares above include, and it helps hold.
+- The return bus (about 400 um on M6) would have about 165 ps of unrepeated
+  RC. It is registered in the west column and repeated about every 100 um,
+  which takes about 350 repeaters. Launch, wire, setup and derate come to
+  about 350 ps against 862 ps (estimate). Its register adds one cycle to the
+  drain release.
+- The SRAM read paths rest on a typical-only model. A read takes 218 ps at TT,
+  240 ps with the 10% derate, and the accumulator read, saturating add and
+  write setup come to about 450 ps (estimate).
+
+SLVT share
+----------
+
+At most 32% of the cells may be SLVT, at both levels: 8,000 cells in a tile of
+25,000 and 5,120 at the top. Synthesis maps to RVT and the repair steps may
+use faster cells within that share. The tightest loop, the lane's 40-bit
+accumulate with clear, comes to about 400 ps at SS on RVT (clock to output,
+a prefix adder, the clear select and setup, estimate), so we expect the share
+to stay well below the limit.
+
+Cell estimates
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Tile (estimate)
+     - Cells
+   * - lane: phase products and sum
+     - 2,000
+   * - lane: quarter-wave table, two reads a cycle
+     - 1,500
+   * - lane: complex multiply, four 16 x 14 products
+     - 5,500
+   * - lane: accumulators, holding register, pipeline flops
+     - 2,500
+   * - two lanes
+     - 23,000
+   * - chain stages, return select, clock gates
+     - 2,000
+   * - tile
+     - 25,000
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Top's own logic (estimate)
+     - Cells
+   * - ``post``
+     - 8,000
+   * - ``feeder``
+     - 1,500
+   * - ``vis_in`` and ``scr_in``
+     - 2,000
+   * - ``drain``
+     - 1,000
+   * - ``axil_regs``, ``clock_div``, synchronizers
+     - 1,500
+   * - return bus registers and repeaters
+     - 1,000
+   * - stream port registers and buffers
+     - 1,000
+   * - top
+     - 16,000
+
+``post`` takes one sum a cycle in bursts of 16. At full rate its products need
+eight wide multipliers, which is the least certain figure here. Eight tiles and
+the top come to 216,000 cells.
+
+Measured figures
+================
+
+These cells are filled in from the first synthesis and the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Plan
+     - Measured
+   * - cells per tile, ``LANES = 2``
+     - 25,000
+     - 
+   * - cells per tile, ``LANES = 1`` (count only)
+     -
+     - 
+   * - ``LANES`` chosen
+     - 2
+     - 
+   * - top's own cells
+     - 16,000
+     - 
+   * - total cells
+     - 216,000
+     - 
+   * - mean cell area (um2)
+     - 0.13
+     - 
+   * - flops per tile
+     -
+     - 
+   * - SLVT share, tile and top
+     - at most 32%
+     - 
+   * - tile outline (um)
+     - 75.06 x 75.06
+     - 
+   * - top outline (um)
+     - 360 x 265
+     - 
