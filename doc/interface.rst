@@ -382,7 +382,13 @@ Pass sequence
 #. When the last sum of the pass has been added, its banks are freed and
    ``PASS_COUNT`` is incremented.
 
-The next pass's group 0 follows group 63 with no gap when its banks are full.
+The next pass's group 0 follows group 63 with no gap when its banks are full,
+with one exception. The last visibilities of two successive groups must leave
+the feeder at least 16 cycles apart, so that the two groups' bursts of 16 sums
+never meet on the return chain. Within a pass this always holds, because a
+group lasts at least 32 cycles. When a long pass is followed by a much shorter
+one, the feeder holds the new pass's first beat for the few cycles needed (11
+cycles after a pass of 256 followed by one of 5).
 A pass of ``n`` visibilities takes ``64 x max(n, 32)`` cycles in the feeder,
 16,384 cycles for 256 visibilities.
 

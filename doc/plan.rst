@@ -448,7 +448,9 @@ Tile ports
 ----------
 
 The tile's port budgets are derived from the hop, against the mean clock
-arrival at the tile's own port registers.
+arrival at the tile's own port registers. They split one period between the
+launch tile, the wire and the capture tile, so that two tiles that each meet
+their own budgets also meet the hop.
 
 .. list-table::
    :header-rows: 1
@@ -463,39 +465,40 @@ arrival at the tile's own port registers.
      - -40 ps
      - hold budget for tile-to-tile skew
    * - ``fwd_out_*``, ``ret_out_*``
-     - 450 ps
+     - 650 ps
      - 0
      -
    * - ``rst``, ``tile_id``, ``scan_en``, ``scan_in``
      - 450 ps
      - 0
      - ``tile_id`` is a static strap but stays constrained
-   * - ``scan_out`` in ``shift``
-     - 1,000 ps
+   * - ``scan_out``
+     - 450 ps (``func``), 1,000 ps (``shift``)
      - 0
      -
 
-A 450 ps outside share leaves ``889 - 27 - 450 = 412`` ps inside the tile on
-each side. The output side needs about 107 ps (clock to output, wire and
-derate) and the input side about 217 ps (wire, pads, setup and derate), plus
-about 20 ps for the return select (estimates). Seen from one tile, the outside
-share must hold the other tile's part, the wire between them and the skew:
+With 27 ps of uncertainty, 862 ps of the period are usable. An output budget
+of 650 ps leaves ``862 - 650 = 212`` ps inside the launch tile, for clock to
+output and the buffer to the pin (about 107 ps, estimate). An input budget of
+450 ps leaves ``862 - 450 = 412`` ps inside the capture tile, for the pin
+buffer, the return insertion mux, hold pads and setup (about 237 ps,
+estimate). The two inside shares add up to 624 ps, which leaves
 
 ::
 
-    input:   107 + 80 (U-turn) + 100 (skew) = 287 ps  <=  450 ps
-    output:  217 + 80 (U-turn) + 100 (skew) = 397 ps  <=  450 ps
+    862 - 212 - 412 = 238 ps
+
+for the wire between two tiles and the skew between their trees. An abutted
+hop needs a few picoseconds and the repeated U-turn about 60 to 80 ps, so the
+skew may reach about 150 ps before a hop fails. The output side takes the
+larger share because every chain output is a bare flop, while the return input
+carries the insertion mux and the hold pads.
 
 The minimum input delay of -40 ps lets the data change 40 ps before the
 tile's own clock edge. With the launch flop's clock to output kept as margin
 it covers about 75 ps of tile-to-tile skew at FF, where the 100 ps skew at SS
-shrinks to about 45 ps.
-
-Note that the two budgets check each tile alone and are not a split of one
-period: 450 + 450 exceeds 889 - 27 by 38 ps before any skew, so two tiles that
-each used their whole 412 ps would fail the hop. The hop is expected at about
-330 ps, and the flat timing run across all eight tiles is the check of every
-hop.
+shrinks to about 45 ps. The flat timing run across all eight tiles remains
+the check of every hop.
 
 Long wires
 ----------

@@ -1,0 +1,32 @@
+source flow/common.tcl
+
+# NETLIST
+read_physical
+read_timing
+read_verilog $::env(LEVEL_DIR)/1_synth.v
+link_design $::env(LEVEL)
+restrict_cells
+
+# OUTLINE AND MACROS
+source $::env(FLOORPLAN_TCL)
+
+# TRACKS
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SCAN FLOPS
+source flow/scan.tcl
+replace_scan_flops $::env(SCAN_ENABLE)
+
+# WELL TIES
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $::env(MACRO_ROW_HALO) -halo_width_y $::env(MACRO_ROW_HALO)
+
+# POWER GRID
+source $::env(PDN_TCL)
+
+# PINS
+# Pins go in last, so that they can keep clear of the straps.
+source $::env(PINS_TCL)
+
+write_db $::env(LEVEL_DIR)/2_floorplan.odb

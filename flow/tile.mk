@@ -1,0 +1,36 @@
+LEVELS += idg_tile
+
+idg_tile_RTL := rtl/clock_gate.sv rtl/idg_lane.sv rtl/idg_tile.sv
+idg_tile_SDC := constraints/idg_tile.func.sdc
+idg_tile_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl
+
+# SYNTHESIS
+# ABC sees neither clock-to-output, setup, uncertainty, derates nor wires, so
+# its target is the 889 ps period less about 390 ps for those.
+idg_tile_SYNTH := PARAMS=LANES=2 ABC_DELAY_PS=500 \
+  DRIVER_CELL=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.9
+
+# LAYOUT
+idg_tile_LAYOUT := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLOCK_LAYER=M4 \
+  SUPPLY_PIN_LAYER=M6 FREE_PORTS=scan_en SCAN_ENABLE=scan_en SCAN_CHAINS=2
+
+# FLOORPLAN
+# Pin sides and layers take the first pattern that matches, and each east pin
+# sits at its west partner's offset.
+idg_tile_FLOORPLAN := UTILIZATION=0.58 FLOORPLAN_TCL=flow/tile/floorplan.tcl \
+  PINS_TCL=flow/tile/pins.tcl PDN_TCL=flow/tile/pdn.tcl \
+  PIN_SIDES="west=fwd_in_*,ret_in_* east=fwd_out_*,ret_out_* north=*" \
+  PIN_LAYERS="west=M4,M6 east=M4,M6 north=M5" PIN_PARTNERS=_in_:_out_
+
+# GLOBAL PLACEMENT
+# Scan flops, taps and timing buffers take the cells from 58% to about 68% of
+# the core, so the target density sits just above that.
+idg_tile_GLOBAL_PLACE := PLACE_DENSITY=0.70 SCAN_STRIP_WIDTH=5
+
+# PLACEMENT
+idg_tile_PLACE := SETUP_MARGIN=20
+
+# VIEWS
+# The abstract follows the tile to the latest stage that it has reached.
+idg_tile_VIEW_SOURCE := 3_place.odb
+idg_tile_VIEW_SDC := constraints/idg_tile.func.sdc

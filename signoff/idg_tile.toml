@@ -1,0 +1,67 @@
+include = "signoff/idg_tile.limits.toml"
+design = "designs/idg_tile.json"
+
+[files]
+synth = "build/idg_tile/1_synth.v"
+odb = "build/idg_tile/6_final.odb"
+gds = "build/idg_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/idg_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/idg_tile.shift.sdc"]
+
+# PORT BUDGETS
+# The tile's own budgets. A neighbour tile's output buffer drives every input,
+# and the top's clock tree drives clk.
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fwd_in_*"
+input_ns = [-0.04, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ret_in_*"
+input_ns = [-0.04, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_out_*"
+output_ns = [0.0, 0.65]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.45]
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+
+# The top's bench drives the tile, and its SRAMs need their models there.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"

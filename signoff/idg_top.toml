@@ -1,0 +1,34 @@
+include = "signoff/idg_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/idg_top/1_synth.v"
+odb = "build/idg_top/6_final.odb"
+gds = "build/idg_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/idg_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/idg_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "idg_tile"
+lef = "build/idg_tile/idg_tile.lef"
+gds = "build/idg_tile/6_final.gds"
+lib = { slow = "build/idg_tile/idg_tile_ss.lib", typical = "build/idg_tile/idg_tile_tt.lib", fast = "build/idg_tile/idg_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
