@@ -6,8 +6,18 @@
     "rtl/idg_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "idg_tb",
     "files": [
@@ -29,17 +39,43 @@
       "tb/idg_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=counts +seed=1",
+      "+test=saturate +seed=2",
+      "+test=errors +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_axil +seed=6",
+      "+test=reset_min +seed=7 +verilator+rand+reset+2",
+      "+test=nterm +seed=8",
+      "+test=axil_phase +seed=9",
+      "+test=registers +seed=10",
+      "+test=errors_stream +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/idg_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/idg_tile.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/idg_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
