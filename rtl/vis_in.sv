@@ -156,10 +156,12 @@ module vis_in (
   end
 
   always_ff @(posedge clk) begin
-    if ((state_q == HEADER) & accept) begin
-      bank_last_index[8*parity_q +: 8] <= header_last_index;
-      bank_first[parity_q] <= s_vis_tdata[16];
-      bank_last[parity_q] <= s_vis_tdata[17];
+    for (int bank = 0; bank < 2; bank++) begin
+      if ((state_q == HEADER) & accept & (parity_q == bank[0])) begin
+        bank_last_index[8*bank +: 8] <= header_last_index;
+        bank_first[bank] <= s_vis_tdata[16];
+        bank_last[bank] <= s_vis_tdata[17];
+      end
     end
   end
 
