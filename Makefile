@@ -116,7 +116,7 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUI
 	$$(call run,$(1),views_tt,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_CORNER=tt,$(OPENROAD) -exit -no_init flow/views.tcl)
 	$$(call run,$(1),views_ff,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_CORNER=ff,$(OPENROAD) -exit -no_init flow/views.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-views $(1)-check $(1)-early clean-$(1)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place-gp: $(BUILD)/$(1)/3_1_place_gp.odb
@@ -130,6 +130,10 @@ $(1)-check: $(BUILD)/$(1)/$(CHECK_STAGE).odb
 	$$(call run,$(1),check_placed_func,$$($(1)_LAYOUT_ENV) CHECK_DB=$$< CHECK_SDC=constraints/$(1).func.sdc,$(OPENROAD) -exit -no_init scripts/check_placed.tcl)
 	$$(call run,$(1),check_placed_shift,$$($(1)_LAYOUT_ENV) CHECK_DB=$$< CHECK_SDC=constraints/$(1).shift.sdc,$(OPENROAD) -exit -no_init scripts/check_placed.tcl)
 	@cat $(BUILD)/$(1)/reports/check_floorplan.txt $(BUILD)/$(1)/reports/check_placed_func.txt $(BUILD)/$(1)/reports/check_placed_shift.txt
+
+# Picture of the placed level, with the supply mesh left out.
+$(1)-image: $(BUILD)/$(1)/3_place.odb
+	$$(call run,$(1),image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$$< IMAGE_FILE=$(BUILD)/$(1)/$(1)_place.png IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION),$(OPENROAD) -exit -no_init flow/image.tcl)
 
 $(1)-early: $(BUILD)/$(1)/$(CHECK_STAGE).odb
 	$(SIGNOFF) run signoff/$(1).toml --early $$<
@@ -152,5 +156,33 @@ rebuild:
 	$(MAKE) all
 
 ci-tile: idg_tile-check
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow run side by side, with the cores split
+# between the mutant simulations and the placer.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci ci-model ci-function ci-flow ci-early
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	$(MAKE) ci-early
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# The top's bench runs every tile, so its mutant draw covers the tile's RTL.
+ci-function:
+	$(SIGNOFF) run signoff/idg_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_tile
+	$(SIGNOFF) run signoff/idg_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_top
+
+ci-flow:
+	$(MAKE) THREADS=6 idg_tile-check idg_tile-views idg_top-check
+
+ci-early:
+	$(SIGNOFF) run signoff/idg_tile.toml --early $(BUILD)/idg_tile/$(CHECK_STAGE).odb --out $(SIGNOFF_OUT)/early_idg_tile
+	$(SIGNOFF) run signoff/idg_top.toml --early $(BUILD)/idg_top/$(CHECK_STAGE).odb --out $(SIGNOFF_OUT)/early_idg_top
 
 clean: $(foreach level,$(LEVELS),clean-$(level))

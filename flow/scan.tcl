@@ -28,7 +28,7 @@ proc replace_scan_flops {enable_port} {
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
       error "[$inst getName] ([$master getName]) has no scan replacement"
     }
   }
@@ -59,9 +59,9 @@ proc stitch_scan_chains {count first strip_width} {
 
   for {set index 0} {$index < $count} {incr index} {
     set chain [expr {$first + $index}]
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    set members [lrange $flops $first $last]
+    set low [expr {$index * $total / $count}]
+    set high [expr {($index + 1) * $total / $count - 1}]
+    set members [lrange $flops $low $high]
 
     set left [lindex $members 0 1]
     set columns [dict create]

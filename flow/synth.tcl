@@ -24,6 +24,13 @@ foreach parameter [split [env_list PARAMS] ,] {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
+# KEPT REGISTERS
+# A register that the RTL marks keep (the reset copy beside each tile) is
+# not merged with its equal neighbours.
+yosys proc
+select -set kept w:* a:keep %i %ci1 t:\$*dff* %i
+setattr -set keep 1 @kept
+
 # GENERIC SYNTHESIS
 # Adders take the Kogge-Stone carry tree, the shallowest that Yosys offers.
 synth -top $level -flatten -booth -noabc -extra-map +/choices/kogge-stone.v

@@ -34,3 +34,6 @@ idg_tile_PLACE := SETUP_MARGIN=20
 # The abstract follows the tile to the latest stage that it has reached.
 idg_tile_VIEW_SOURCE := 3_place.odb
 idg_tile_VIEW_SDC := constraints/idg_tile.func.sdc
+
+# PICTURE
+idg_tile_IMAGE_RESOLUTION := 0.2

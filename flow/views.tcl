@@ -19,6 +19,13 @@ foreach port [env_list FREE_PORTS] {
 read_wire_models
 estimate_parasitics -placement
 
+# Before the clock tree the clock net has no buffers and thousands of sinks.
+# It is taken as ideal, as the top takes its own clock at the same stage, so
+# that the model carries no latency of an unbuffered net.
+if {![get_property [get_clocks clk] is_propagated]} {
+  set_ideal_network [get_ports clk]
+}
+
 # TIMING MODEL
 set name $::env(LEVEL)
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(LEVEL_DIR)/${name}_$corner.lib

@@ -36,7 +36,9 @@ module drain (
 
   // READ ISSUE
   // A read is issued only while the output buffer can take its data, counting
-  // the read still in flight, so back-pressure never loses a beat.
+  // the read still in flight, so back-pressure never loses a beat. The test
+  // leaves out this cycle's pop, which keeps m_sg_tready off the SRAM enable
+  // and costs a third of the drain's peak rate.
   logic       pop;
   logic [1:0] occupancy;
   logic       room;
@@ -45,7 +47,7 @@ module drain (
 
   assign pop = m_sg_tvalid & m_sg_tready;
   assign occupancy = 2'(m_sg_tvalid) + 2'(skid_valid_q) + 2'(pending_q);
-  assign room = (occupancy - 2'(pop)) <= 2'd1;
+  assign room = occupancy <= 2'd1;
   assign released = released_q != drained_q;
   assign bank_free = ~(post_enable & (post_bank == word_q[8]));
 
@@ -140,11 +142,19 @@ module drain (
   end
 
   // SUBGRID COUNT
+  // The last beat is registered before the count, so the 32-bit increment
+  // does not follow the m_sg_tready input in the same cycle.
+  logic subgrid_sent_q;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      subgrid_sent_q <= 1'b0;
       subgrid_count <= 32'd0;
-    else if (pop & m_sg_tlast)
-      subgrid_count <= subgrid_count + 32'd1;
+    end else begin
+      subgrid_sent_q <= pop & m_sg_tlast;
+      if (subgrid_sent_q)
+        subgrid_count <= subgrid_count + 32'd1;
+    end
   end
 
 endmodule

@@ -140,16 +140,17 @@ module idg_lane (
   end
 
   // The first beat of a group switches to the new n-term and uses it itself.
-  assign nterm_digits = group_start ? nterm_next : nterm_current;
+  // The select leaves out beat_valid because stage 1 only loads valid beats.
+  assign nterm_digits = beat_first ? nterm_next : nterm_current;
 
   // VALID PIPELINE
-  logic [6:1] valid;
+  logic [7:1] valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[5:1], beat_valid};
+      valid <= {valid[6:1], beat_valid};
     end
   end
 
@@ -237,7 +238,7 @@ module idg_lane (
     offset_carry <= offset_reduced[63:48];
   end
 
-  // STAGE 2: PHASE AND TABLE INDEX
+  // STAGE 2: PHASE IN CARRY-SAVE FORM
   // Adding u*l + v*m above bit 16 of w * n' takes floor(w * n' / 2^16) and
   // wraps the phase modulo one turn.
   logic               stage2_clk;
@@ -249,12 +250,11 @@ module idg_lane (
   logic signed [15:0] im_2;
   logic [63:0]        phase_partial;
   logic [63:0]        phase_reduced;
-  logic [31:0]        phase_wide;
-  logic [9:0]         table_index;
+  logic [31:0]        phase_sum;
+  logic [31:0]        phase_carry;
 
   assign phase_partial = compress(nterm_sum, nterm_carry, {offset_sum, 16'd0});
   assign phase_reduced = compress(phase_partial[31:0], phase_partial[63:32], {offset_carry, 16'd0});
-  assign phase_wide = phase_reduced[31:0] + phase_reduced[63:32];
 
   clock_gate u_gate_stage2 (
     .clk         (clk),
@@ -270,10 +270,11 @@ module idg_lane (
     parity_2 <= parity_1;
     re_2 <= re_1;
     im_2 <= im_1;
-    table_index <= phase_wide[31:22];
+    phase_sum <= phase_reduced[31:0];
+    phase_carry <= phase_reduced[63:32];
   end
 
-  // STAGE 3: PHASOR MAGNITUDES
+  // STAGE 3: TABLE INDEX
   logic               stage3_clk;
   logic               first_3;
   logic               last_3;
@@ -281,17 +282,10 @@ module idg_lane (
   logic               parity_3;
   logic signed [15:0] re_3;
   logic signed [15:0] im_3;
-  logic [1:0]         quadrant;
-  logic [7:0]         sine_address;
-  logic [7:0]         cosine_address;
-  logic [12:0]        sine_magnitude;
-  logic [12:0]        cosine_magnitude;
-  logic               sine_negative;
-  logic               cosine_negative;
+  logic [31:0]        phase_wide;
+  logic [9:0]         table_index;
 
-  assign quadrant = table_index[9:8];
-  assign sine_address = quadrant[0] ? ~table_index[7:0] : table_index[7:0];
-  assign cosine_address = ~sine_address;
+  assign phase_wide = phase_sum + phase_carry;
 
   clock_gate u_gate_stage3 (
     .clk         (clk),
@@ -307,25 +301,80 @@ module idg_lane (
     parity_3 <= parity_2;
     re_3 <= re_2;
     im_3 <= im_2;
-    sine_magnitude <= QUARTER_WAVE[13*sine_address +: 13];
-    cosine_magnitude <= QUARTER_WAVE[13*cosine_address +: 13];
-    sine_negative <= quadrant[1];
-    cosine_negative <= quadrant[1] ^ quadrant[0];
+    table_index <= phase_wide[31:22];
   end
 
-  // STAGE 4: COMPLEX PRODUCT ROWS
-  // The phasor sign is applied by flipping the sign of every Booth digit of
-  // its magnitude. Sixteen rows per component are reduced to four.
+  // STAGE 4: PHASOR DIGITS
+  // The table magnitudes are recoded into signed Booth digits here, to keep
+  // the recoder out of stage 5.
   logic               stage4_clk;
   logic               first_4;
   logic               last_4;
   logic [5:0]         group_4;
   logic               parity_4;
+  logic signed [15:0] re_4;
+  logic signed [15:0] im_4;
+  logic [1:0]         quadrant;
+  logic [7:0]         sine_address;
+  logic [7:0]         cosine_address;
   logic [14:0]        sine_bits;
   logic [14:0]        cosine_bits;
+  logic               sine_negative;
+  logic               cosine_negative;
   logic [20:0]        sine_digits;
   logic [20:0]        minus_sine_digits;
   logic [20:0]        cosine_digits;
+  logic [20:0]        sine_saved;
+  logic [20:0]        minus_sine_saved;
+  logic [20:0]        cosine_saved;
+
+  assign quadrant = table_index[9:8];
+  assign sine_address = quadrant[0] ? ~table_index[7:0] : table_index[7:0];
+  assign cosine_address = ~sine_address;
+  assign sine_bits = {1'b0, QUARTER_WAVE[13*sine_address +: 13], 1'b0};
+  assign cosine_bits = {1'b0, QUARTER_WAVE[13*cosine_address +: 13], 1'b0};
+
+  assign sine_negative = quadrant[1];
+  assign cosine_negative = quadrant[1] ^ quadrant[0];
+
+  // The phasor sign flips the sign of every Booth digit of the magnitude.
+  for (genvar digit = 0; digit < 7; digit++) begin : g_phasor_digit
+    logic [2:0] sine_digit;
+    logic [2:0] cosine_digit;
+
+    assign sine_digit = booth_digit(sine_bits[2*digit +: 3]);
+    assign cosine_digit = booth_digit(cosine_bits[2*digit +: 3]);
+    assign sine_digits[3*digit +: 3] = {sine_digit[2] ^ sine_negative, sine_digit[1:0]};
+    assign minus_sine_digits[3*digit +: 3] = {sine_digit[2] ^ ~sine_negative, sine_digit[1:0]};
+    assign cosine_digits[3*digit +: 3] = {cosine_digit[2] ^ cosine_negative, cosine_digit[1:0]};
+  end
+
+  clock_gate u_gate_stage4 (
+    .clk         (clk),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    first_4 <= first_3;
+    last_4 <= last_3;
+    group_4 <= group_3;
+    parity_4 <= parity_3;
+    re_4 <= re_3;
+    im_4 <= im_3;
+    sine_saved <= sine_digits;
+    minus_sine_saved <= minus_sine_digits;
+    cosine_saved <= cosine_digits;
+  end
+
+  // STAGE 5: COMPLEX PRODUCT ROWS
+  // Sixteen rows per component are reduced to four.
+  logic               stage5_clk;
+  logic               first_5;
+  logic               last_5;
+  logic [5:0]         group_5;
+  logic               parity_5;
   logic [31:0]        re_wide;
   logic [31:0]        im_wide;
   logic [18*32-1:0]   real_rows;
@@ -340,30 +389,17 @@ module idg_lane (
   logic [4*32-1:0]    real_rows_saved;
   logic [4*32-1:0]    imag_rows_saved;
 
-  assign sine_bits = {1'b0, sine_magnitude, 1'b0};
-  assign cosine_bits = {1'b0, cosine_magnitude, 1'b0};
-  assign re_wide = 32'(re_3);
-  assign im_wide = 32'(im_3);
-
-  for (genvar digit = 0; digit < 7; digit++) begin : g_phasor_digit
-    logic [2:0] sine_digit;
-    logic [2:0] cosine_digit;
-
-    assign sine_digit = booth_digit(sine_bits[2*digit +: 3]);
-    assign cosine_digit = booth_digit(cosine_bits[2*digit +: 3]);
-    assign sine_digits[3*digit +: 3] = {sine_digit[2] ^ sine_negative, sine_digit[1:0]};
-    assign minus_sine_digits[3*digit +: 3] = {sine_digit[2] ^ ~sine_negative, sine_digit[1:0]};
-    assign cosine_digits[3*digit +: 3] = {cosine_digit[2] ^ cosine_negative, cosine_digit[1:0]};
-  end
+  assign re_wide = 32'(re_4);
+  assign im_wide = 32'(im_4);
 
   for (genvar digit = 0; digit < 7; digit++) begin : g_product_row
-    assign real_rows[32*digit +: 32] = booth_row(re_wide, cosine_digits[3*digit +: 3]) << (2 * digit);
-    assign real_rows[32*(digit+9) +: 32] = booth_row(im_wide, minus_sine_digits[3*digit +: 3]) << (2 * digit);
-    assign imag_rows[32*digit +: 32] = booth_row(re_wide, sine_digits[3*digit +: 3]) << (2 * digit);
-    assign imag_rows[32*(digit+9) +: 32] = booth_row(im_wide, cosine_digits[3*digit +: 3]) << (2 * digit);
-    assign sine_correction[2*digit +: 2] = {1'b0, sine_digits[3*digit + 2]};
-    assign minus_sine_correction[2*digit +: 2] = {1'b0, minus_sine_digits[3*digit + 2]};
-    assign cosine_correction[2*digit +: 2] = {1'b0, cosine_digits[3*digit + 2]};
+    assign real_rows[32*digit +: 32] = booth_row(re_wide, cosine_saved[3*digit +: 3]) << (2 * digit);
+    assign real_rows[32*(digit+9) +: 32] = booth_row(im_wide, minus_sine_saved[3*digit +: 3]) << (2 * digit);
+    assign imag_rows[32*digit +: 32] = booth_row(re_wide, sine_saved[3*digit +: 3]) << (2 * digit);
+    assign imag_rows[32*(digit+9) +: 32] = booth_row(im_wide, cosine_saved[3*digit +: 3]) << (2 * digit);
+    assign sine_correction[2*digit +: 2] = {1'b0, sine_saved[3*digit + 2]};
+    assign minus_sine_correction[2*digit +: 2] = {1'b0, minus_sine_saved[3*digit + 2]};
+    assign cosine_correction[2*digit +: 2] = {1'b0, cosine_saved[3*digit + 2]};
   end
 
   assign sine_correction[31:14] = '0;
@@ -383,28 +419,28 @@ module idg_lane (
   assign imag_reduced_low = reduce_nine(imag_rows[0 +: 9*32]);
   assign imag_reduced_high = reduce_nine(imag_rows[9*32 +: 9*32]);
 
-  clock_gate u_gate_stage4 (
+  clock_gate u_gate_stage5 (
     .clk         (clk),
-    .enable      (valid[3]),
+    .enable      (valid[4]),
     .test_enable (scan_en),
-    .gated_clk   (stage4_clk)
+    .gated_clk   (stage5_clk)
   );
 
-  always_ff @(posedge stage4_clk) begin
-    first_4 <= first_3;
-    last_4 <= last_3;
-    group_4 <= group_3;
-    parity_4 <= parity_3;
+  always_ff @(posedge stage5_clk) begin
+    first_5 <= first_4;
+    last_5 <= last_4;
+    group_5 <= group_4;
+    parity_5 <= parity_4;
     real_rows_saved <= {real_reduced_high, real_reduced_low};
     imag_rows_saved <= {imag_reduced_high, imag_reduced_low};
   end
 
-  // STAGE 5: TERM IN CARRY-SAVE FORM
-  logic               stage5_clk;
-  logic               first_5;
-  logic               last_5;
-  logic [5:0]         group_5;
-  logic               parity_5;
+  // STAGE 6: TERM IN CARRY-SAVE FORM
+  logic               stage6_clk;
+  logic               first_6;
+  logic               last_6;
+  logic [5:0]         group_6;
+  logic               parity_6;
   logic [63:0]        real_partial;
   logic [63:0]        real_reduced;
   logic [63:0]        imag_partial;
@@ -419,39 +455,6 @@ module idg_lane (
   assign imag_partial = compress(imag_rows_saved[0 +: 32], imag_rows_saved[32 +: 32], imag_rows_saved[64 +: 32]);
   assign imag_reduced = compress(imag_partial[31:0], imag_partial[63:32], imag_rows_saved[96 +: 32]);
 
-  clock_gate u_gate_stage5 (
-    .clk         (clk),
-    .enable      (valid[4]),
-    .test_enable (scan_en),
-    .gated_clk   (stage5_clk)
-  );
-
-  always_ff @(posedge stage5_clk) begin
-    first_5 <= first_4;
-    last_5 <= last_4;
-    group_5 <= group_4;
-    parity_5 <= parity_4;
-    real_sum <= real_reduced[31:0];
-    real_carry <= real_reduced[63:32];
-    imag_sum <= imag_reduced[31:0];
-    imag_carry <= imag_reduced[63:32];
-  end
-
-  // STAGE 6: TERM
-  // The carry-propagate adders take their operands straight from registers.
-  logic               stage6_clk;
-  logic               first_6;
-  logic               last_6;
-  logic [5:0]         group_6;
-  logic               parity_6;
-  logic [31:0]        real_total;
-  logic [31:0]        imag_total;
-  logic signed [30:0] term_re;
-  logic signed [30:0] term_im;
-
-  assign real_total = real_sum + real_carry;
-  assign imag_total = imag_sum + imag_carry;
-
   clock_gate u_gate_stage6 (
     .clk         (clk),
     .enable      (valid[5]),
@@ -464,6 +467,39 @@ module idg_lane (
     last_6 <= last_5;
     group_6 <= group_5;
     parity_6 <= parity_5;
+    real_sum <= real_reduced[31:0];
+    real_carry <= real_reduced[63:32];
+    imag_sum <= imag_reduced[31:0];
+    imag_carry <= imag_reduced[63:32];
+  end
+
+  // STAGE 7: TERM
+  // The carry-propagate adders take their operands straight from registers.
+  logic               stage7_clk;
+  logic               first_7;
+  logic               last_7;
+  logic [5:0]         group_7;
+  logic               parity_7;
+  logic [31:0]        real_total;
+  logic [31:0]        imag_total;
+  logic signed [30:0] term_re;
+  logic signed [30:0] term_im;
+
+  assign real_total = real_sum + real_carry;
+  assign imag_total = imag_sum + imag_carry;
+
+  clock_gate u_gate_stage7 (
+    .clk         (clk),
+    .enable      (valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (stage7_clk)
+  );
+
+  always_ff @(posedge stage7_clk) begin
+    first_7 <= first_6;
+    last_7 <= last_6;
+    group_7 <= group_6;
+    parity_7 <= parity_6;
     term_re <= real_total[30:0];
     term_im <= imag_total[30:0];
   end
@@ -483,27 +519,27 @@ module idg_lane (
   logic [39:0] accumulator_re_carry;
   logic [39:0] accumulator_im_sum;
   logic [39:0] accumulator_im_carry;
-  logic [5:0]  group_7;
-  logic        parity_7;
+  logic [5:0]  group_8;
+  logic        parity_8;
   logic        group_done;
 
   assign term_re_wide = 40'(term_re);
   assign term_im_wide = 40'(term_im);
-  assign kept_re_sum = first_6 ? 40'd0 : accumulator_re_sum;
-  assign kept_re_carry = first_6 ? 40'd0 : accumulator_re_carry;
-  assign kept_im_sum = first_6 ? 40'd0 : accumulator_im_sum;
-  assign kept_im_carry = first_6 ? 40'd0 : accumulator_im_carry;
+  assign kept_re_sum = first_7 ? 40'd0 : accumulator_re_sum;
+  assign kept_re_carry = first_7 ? 40'd0 : accumulator_re_carry;
+  assign kept_im_sum = first_7 ? 40'd0 : accumulator_im_sum;
+  assign kept_im_carry = first_7 ? 40'd0 : accumulator_im_carry;
 
   clock_gate u_gate_accumulator (
     .clk         (clk),
-    .enable      (valid[6]),
+    .enable      (valid[7]),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
 
   always_ff @(posedge accumulator_clk) begin
-    group_7 <= group_6;
-    parity_7 <= parity_6;
+    group_8 <= group_7;
+    parity_8 <= parity_7;
     accumulator_re_sum <= kept_re_sum ^ kept_re_carry ^ term_re_wide;
     accumulator_re_carry <= ((kept_re_sum & kept_re_carry) | (kept_re_sum & term_re_wide) | (kept_re_carry & term_re_wide)) << 1;
     accumulator_im_sum <= kept_im_sum ^ kept_im_carry ^ term_im_wide;
@@ -514,7 +550,7 @@ module idg_lane (
     if (rst) begin
       group_done <= 1'b0;
     end else begin
-      group_done <= valid[6] && last_6;
+      group_done <= valid[7] && last_7;
     end
   end
 
@@ -532,8 +568,8 @@ module idg_lane (
   );
 
   always_ff @(posedge holding_clk) begin
-    sum_group <= group_7;
-    sum_parity <= parity_7;
+    sum_group <= group_8;
+    sum_parity <= parity_8;
     sum_re <= accumulator_re_sum + accumulator_re_carry;
     sum_im <= accumulator_im_sum + accumulator_im_carry;
   end

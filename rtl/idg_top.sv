@@ -47,7 +47,7 @@ module idg_top (
   logic       axil_clk;
   logic       core_rst;
   logic       axil_rst;
-  logic [7:0] tile_rst_q;
+  (* keep *) logic [7:0] tile_rst_q;   // one copy a tile, placed beside it
 
   clock_div u_clock_div (
     .clk        (clk),
@@ -69,8 +69,10 @@ module idg_top (
   );
 
   // One flop a tile, placed by the flow next to the tile's reset pin.
-  always_ff @(posedge clk) begin
-    tile_rst_q <= {8{core_rst}};
+  for (genvar tile = 0; tile < 8; tile++) begin : g_tile_reset
+    always_ff @(posedge clk) begin
+      tile_rst_q[tile] <= core_rst;
+    end
   end
 
   // REGISTERS

@@ -32,3 +32,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
+
+# PORT BUDGETS BEYOND THE SPECIFICATION'S
+# The streams and AXI4-Lite carry the specification's budgets in func. The
+# other ports take the stream budget in func, and in shift every port keeps
+# its functional budget but the scan ports, which are timed against the 5 ns
+# shift clock.
+[[timing.port]]
+name = "axil_phase"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

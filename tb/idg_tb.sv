@@ -974,6 +974,17 @@ module idg_tb;
     for (int index = 0; index < NTERM_WORDS; index++)
       expect_read(ADDR_NTERM + 12'(index * 4), nterm_words[index], "NTERM read back");
 
+    // Access with run set and no pass loaded, so the core is idle
+    stage = "n-term access with run set and the core idle";
+    word = $urandom_range(NTERM_WORDS - 1);
+    set_run(1);
+    cycles(8);
+    expect_read(ADDR_STATUS, 0, "STATUS with run set and no pass");
+    expect_write(ADDR_NTERM + 12'(word * 4), ~nterm_image[word], 4'hF, SLVERR, "NTERM with run set");
+    expect_read_error(ADDR_NTERM + 12'(word * 4), "NTERM with run set");
+    set_run(0);
+    expect_read(ADDR_NTERM + 12'(word * 4), nterm_image[word], "NTERM after a write with run set");
+
     // Access in a core reset, with run clear and the core idle
     stage = "n-term write in a core reset";
     word = $urandom_range(NTERM_WORDS - 1);

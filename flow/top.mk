@@ -1,0 +1,59 @@
+LEVELS += idg_top
+
+idg_top_RTL := rtl/clock_gate.sv rtl/clock_div.sv rtl/sync_reset.sv \
+  rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/axil_regs.sv rtl/vis_in.sv \
+  rtl/scr_in.sv rtl/feeder.sv rtl/post.sv rtl/drain.sv rtl/idg_top.sv
+idg_top_SDC := constraints/idg_top.func.sdc
+idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+
+# MACROS
+# The tile enters as its placed abstract and one timing view a corner. The
+# SRAM views are typical only and serve both corners.
+idg_top_TILE_VIEWS := $(BUILD)/idg_tile/idg_tile.lef $(BUILD)/idg_tile/idg_tile_ss.lib $(BUILD)/idg_tile/idg_tile_ff.lib
+idg_top_DEPENDS := $(idg_top_TILE_VIEWS)
+idg_top_SRAM_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_64x256.lef
+idg_top_SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+idg_top_MACROS := MACRO_LEFS="$(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef" \
+  MACRO_LIBS_SS="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ss.lib" \
+  MACRO_LIBS_FF="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ff.lib"
+
+# SYNTHESIS
+# The tile is a black box from its timing view.
+idg_top_SYNTH := ABC_DELAY_PS=500 DRIVER_CELL=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.9 \
+  MACRO_LIBS_SS="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ss.lib"
+$(BUILD)/idg_top/1_synth.v: $(BUILD)/idg_tile/idg_tile_ss.lib
+
+# LAYOUT
+# Chains 0 to 15 belong to the tiles, so the top stitches its own flops
+# into chains 16 to 19.
+idg_top_LAYOUT := $(idg_top_MACROS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 \
+  FREE_PORTS=scan_en SCAN_ENABLE=scan_en SCAN_CHAINS=4 SCAN_FIRST_CHAIN=16
+
+# FLOORPLAN
+idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl PINS_TCL=flow/top/pins.tcl \
+  PDN_TCL=flow/top/pdn.tcl
+
+# GLOBAL PLACEMENT
+# The top's cells fill a small part of the free area. A density of 0.6
+# keeps each unit packed beside the SRAMs and tile pins that it serves.
+idg_top_GLOBAL_PLACE := PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5
+
+# PLACEMENT
+# The U-turn between u_tile3 and u_tile4 spans up to two tile heights and
+# the return bus from u_tile7 to post about 400 um. A 100 um limit gives both
+# repeaters, because unbuffered U-turn bits reach the tile inputs with about
+# 210 ps of slew. The resizer warns that repeaters this close cost delay,
+# which both paths can spare.
+idg_top_PLACE := SETUP_MARGIN=20 MAX_WIRE_LENGTH=100
+
+# VIEWS
+idg_top_VIEW_SOURCE := 3_place.odb
+idg_top_VIEW_SDC := constraints/idg_top.func.sdc
+
+# LONG WIRES
+.PHONY: idg_top-wires
+idg_top-wires: $(BUILD)/idg_top/3_place.odb
+	$(call run,idg_top,long_wires,$(idg_top_LAYOUT_ENV) CHECK_DB=$<,$(OPENROAD) -exit -no_init flow/top/long_wires.tcl)
+
+# PICTURE
+idg_top_IMAGE_RESOLUTION := 0.5

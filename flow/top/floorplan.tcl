@@ -1,0 +1,201 @@
+set block [ord::get_db_block]
+
+# HELPERS
+# Instances are found by the top-level name, so a wrapper level in the
+# netlist (u_vis0/u_ram or u_vis0.u_ram) does not matter.
+proc macro_instance {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "^${name}(\[./\].*)?\$" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro instance under $name"
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Moves an instance up and east by whole sites and rows from the target until
+# its pins on the given layers sit on their tracks, and returns the origin in
+# um. Vertical layers fix the x step and horizontal layers the y step.
+proc aligned_origin {inst orient x y layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x0 [expr {[$core xMin] + int(ceil(($x * $dbu - [$core xMin]) / double([$site getWidth]))) * [$site getWidth]}]
+  set y0 [expr {[$core yMin] + int(ceil(($y * $dbu - [$core yMin]) / double([$site getHeight]))) * [$site getHeight]}]
+  $inst setOrient $orient
+
+  set origin [list $x0 $y0]
+  foreach axis {0 1} direction {VERTICAL HORIZONTAL} step_size [list [$site getWidth] [$site getHeight]] {
+    set pins {}
+    foreach layer $layers {
+      if {[[$tech findLayer $layer] getDirection] ne $direction} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend pins $iterm
+          break
+        }
+      }
+    }
+    set found 0
+    for {set step 0} {$step < 64 && !$found} {incr step} {
+      lset origin $axis [expr {($axis ? $y0 : $x0) + $step * $step_size}]
+      $inst setLocation {*}$origin
+      set found 1
+      foreach iterm $pins {
+        set box [$iterm getBBox]
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        if {$axis} {
+          lassign [$grid getGridPatternY 0] first count pitch
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          lassign [$grid getGridPatternX 0] first count pitch
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        if {($centre - $first) % $pitch != 0} {
+          set found 0
+        }
+      }
+    }
+    if {!$found} {
+      error "no on-track origin for [$inst getName] $orient near $x $y on $layers"
+    }
+  }
+  return [list [um [lindex $origin 0]] [um [lindex $origin 1]]]
+}
+
+# SIZES
+set tile_master [[$block findInst u_tile0] getMaster]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set sram_master [[macro_instance u_vis0] getMaster]
+set sram_width [um [$sram_master getWidth]]
+set sram_height [um [$sram_master getHeight]]
+set nterm_master [[macro_instance u_nterm] getMaster]
+set nterm_width [um [$nterm_master getWidth]]
+
+set core_margin 2.16          ;# rails stay inside the die; multiple of the row and M4 pitches
+set row_channel 2.0           ;# between tiles in a row
+set spine_channel 8.0         ;# clock spine between the tile rows
+set west_column 40.0          ;# clock entry, AXI4-Lite, feeder output, return chain end
+set uturn_column 8.64         ;# forward chain turn at the east end
+set logic_strip 17.5          ;# SRAM-facing logic between the band and the first tile row
+set pair_channel 12.0         ;# shared pin channel of a facing SRAM pair
+set nterm_channel 10.0        ;# pin channel of u_nterm
+
+# OUTLINE
+# The width follows the tile rows and the height the SRAM band, the strip and
+# two tile rows. Tile origins are aligned to the grids first, inside a
+# provisional outline, and the outline is then closed around them.
+set width [expr {2 * $core_margin + $west_column + 4 * $tile_width + 3 * $row_channel + $uturn_column + 10.0}]
+set height [expr {2 * $core_margin + $sram_height + $logic_strip + 2 * $tile_height + $spine_channel + 10.0}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# TILES
+# Row 1 runs west to east in R0. Row 2 is rotated, so its own north edge with
+# the clock pins faces the spine and its chains run east to west. A mirrored
+# row cannot keep chain pins on both M4 and M6 on track (their tracks differ
+# by 8 nm modulo 16 nm), so row 2 keeps the layer that carries more of them.
+set horizontal_pins [dict create]
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+  dict incr horizontal_pins $layer
+}
+set row2_layer [expr {[dict get $horizontal_pins M4] >= [dict get $horizontal_pins M6] ? "M4" : "M6"}]
+
+set row1_y [expr {$core_margin + $sram_height + $logic_strip}]
+set x [expr {$core_margin + $west_column}]
+for {set column 0} {$column < 4} {incr column} {
+  set inst [$block findInst u_tile$column]
+  set origin [aligned_origin $inst R0 $x $row1_y {M4 M6 M5}]
+  place_macro -macro_name u_tile$column -location $origin -orientation R0 -exact
+  set row1_y [lindex $origin 1]
+  set x [expr {[lindex $origin 0] + $tile_width + $row_channel}]
+}
+
+set row2_y [expr {$row1_y + $tile_height + $spine_channel}]
+set x [expr {$core_margin + $west_column}]
+for {set column 0} {$column < 4} {incr column} {
+  set inst [$block findInst u_tile[expr {7 - $column}]]
+  set origin [aligned_origin $inst R180 $x $row2_y [list $row2_layer M5]]
+  place_macro -macro_name [$inst getName] -location $origin -orientation R180 -exact
+  set row2_y [lindex $origin 1]
+  set x [expr {[lindex $origin 0] + $tile_width + $row_channel}]
+}
+
+# The second row ends within a row height of the core top, and the U-turn
+# column closes the east side.
+set east [um [[[$block findInst u_tile3] getBBox] xMax]]
+set east [expr {max($east, [um [[[$block findInst u_tile4] getBBox] xMax]])}]
+set width [expr {ceil(($east + $uturn_column + $core_margin) / 0.054) * 0.054}]
+set core_rows [expr {ceil(($row2_y + $tile_height - $core_margin) / 0.27 - 1e-6)}]
+set height [expr {2 * $core_margin + $core_rows * 0.27}]
+
+# SRAM BAND
+# Upright macros flush with the core bottom, pins on M4. Facing pairs share
+# one pin channel, u_nterm has its own. West to east they follow the stream
+# pins: visibility, screen, subgrid. Gaps between the pairs stay at 16 um or
+# less, which leaves the widest area at the east end for post and the drain.
+set band_gap [expr {($width - 2 * $core_margin - $nterm_width - $nterm_channel - 8 * $sram_width - 4 * $pair_channel) / 5.0}]
+set band_gap [expr {min($band_gap, 16.0)}]
+
+proc place_sram {name x orient} {
+  set inst [macro_instance $name]
+  set origin [aligned_origin $inst $orient $x $::core_margin M4]
+  place_macro -macro_name [$inst getName] -location $origin -orientation $orient -exact
+  return [um [[$inst getBBox] xMax]]
+}
+
+set x [place_sram u_nterm $core_margin MY]
+set x [expr {$x + $nterm_channel}]
+foreach {left right} {u_vis0 u_vis1 u_scr_p0 u_scr_p1 u_scr_q0 u_scr_q1 u_acc0 u_acc1} {
+  set x [place_sram $left $x MY]
+  set x [place_sram $right [expr {$x + $pair_channel}] R0]
+  set x [expr {$x + $band_gap}]
+}
+
+# The final outline keeps the placed macros. Its tracks come from the flow.
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# KEEP-OUTS
+# Soft blockages keep the placer out of the SRAM pin channels, where the pin
+# escapes need the tracks, and leave room for hold buffers.
+proc channel_blockage {left right top} {
+  set left_box [[macro_instance $left] getBBox]
+  set right_box [[macro_instance $right] getBBox]
+  create_blockage -soft -region [list [um [$left_box xMax]] [um [$left_box yMin]] \
+    [um [$right_box xMin]] [um $top]]
+}
+channel_blockage u_nterm u_vis0 [[[macro_instance u_nterm] getBBox] yMax]
+foreach {left right} {u_vis0 u_vis1 u_scr_p0 u_scr_p1 u_scr_q0 u_scr_q1 u_acc0 u_acc1} {
+  channel_blockage $left $right [[[macro_instance $left] getBBox] yMax]
+}
+
+# REPORT
+puts "outline [format %.3f $width] x [format %.3f $height] um"
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "%-24s %-16s %-5s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
