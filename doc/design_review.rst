@@ -151,10 +151,22 @@ group or check name.
        endpoints, and the first beat after reset starts a new packet.
      - reset_core
 
-Two points stay open after the review.
+Two points were open after the review and are now settled.
 
-- ``post`` takes one sum a cycle in bursts of 16, which at full rate needs
-  eight wide multipliers. Whether the top stays near 16,000 cells is settled
-  at the first synthesis.
-- With hold pads for the tile-to-tile skew a chain hop is about 330 ps at SS,
-  which leaves about 550 ps for setup. The plan's budgets use this figure.
+- ``post`` takes one sum a cycle in bursts of 16 and uses eight multipliers.
+  The top's own logic came to 18,746 cells at synthesis, above the 16,000
+  estimate and within the specification's 32,000.
+- With hold pads for the tile-to-tile skew a chain hop is about 330 ps at SS.
+  The tile's port budgets (450 ps in, 650 ps out) split one period between
+  the launch tile, the capture tile and the 238 ps left for the wire and skew.
+
+Two faults were found after the review, by building the design:
+
+- Two successive groups' bursts of 16 sums could meet on the return chain when
+  a long pass was followed by a much shorter one (256 then 5). The feeder now
+  keeps the last visibilities of two groups at least 16 cycles apart. Covered
+  by the counts run.
+- A row turned by 180 degrees cannot keep both its M4 and its M6 chain pins
+  on the top's tracks, because the two layers' track offsets differ by 8 nm
+  modulo 16 nm. Row 2 keeps M4 on track, and its M6 pins sit 8 nm off. This
+  stays open until routing shows whether the router reaches them cleanly.

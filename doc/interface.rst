@@ -1045,8 +1045,8 @@ streams ahead of the feeder and ``m_sg_tready`` held high, successive
 subgrids leave ``m_sg`` 16,384 cycles apart, measured between their
 ``tlast`` beats. A pass that follows a preamble starts at least 16 cycles later.
 
-The pipeline depths below are entered from the RTL. An empty cell is not yet
-known, and the broadcast figure is the plan's bound.
+The pipeline depths below were measured in simulation of the RTL. An empty
+cell has not been measured yet, and the broadcast figure's bound is the plan's.
 
 .. list-table:: Latencies, in clk cycles unless stated
    :header-rows: 1
@@ -1057,37 +1057,37 @@ known, and the broadcast figure is the plan's bound.
      - RTL
    * - ``axil_phase`` high in the cycle from edge E to the ``axil_clk`` edge
      - E+2
-     - 
+     - E+2
    * - ``rst_n`` edge to reset entry or exit of the core
      - 2 to 3
-     - 
+     -
    * - ``axil_rst_n`` edge to reset entry or exit of the slave, in
        ``axil_clk`` cycles
      - 2 to 3
-     - 
+     -
    * - pass start to the first beat at ``u_tile0``
      -
-     - 
+     -
    * - visibility SRAM read to ``u_tile7``
      - 11
-     - 
+     - 10
    * - lane input to the sum in its holding register
      -
-     - 
+     -
    * - ``u_tile7`` return output to the accumulator write
      -
-     - 
-   * - group added to its first beat offered on ``m_sg``
+     - 11
+   * - last accumulator write of a group to its first beat offered on ``m_sg``
      -
-     - 
+     - 4
    * - register read, read address handshake to ``s_axil_rvalid``, in
        ``axil_clk`` cycles
      -
-     - 
+     -
    * - register write, address and data to ``s_axil_bvalid``, in
        ``axil_clk`` cycles
      -
-     - 
+     -
    * - ``NTERM`` access, address to response, in ``axil_clk`` cycles
      -
-     - 
+     -

@@ -578,42 +578,46 @@ the top come to 216,000 cells.
 Measured figures
 ================
 
-These cells are filled in from the first synthesis and the first placement.
+We measured these at the first synthesis and at placement (runs tile_place_3
+and top_place_2). ``LANES`` stays at 2. One lane a tile is the only other
+choice, and it misses the 16,384-cycle throughput and lies further from the
+cell estimate. The tile came out smaller than planned, so its outline shrank
+with the 58% starting utilization, and the top's outline followed the tiles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 20 30
 
    * - Figure
      - Plan
      - Measured
-   * - cells per tile, ``LANES = 2``
+   * - cells per tile, ``LANES = 2``, first synthesis
      - 25,000
-     - 
+     - 17,251
    * - cells per tile, ``LANES = 1`` (count only)
      -
-     - 
+     - 9,085
    * - ``LANES`` chosen
      - 2
-     - 
-   * - top's own cells
+     - 2
+   * - cells per tile, current synthesis
+     - 25,000
+     - 17,538 (2,407 flops, 22 clock gates)
+   * - top's own cells, synthesis
      - 16,000
-     - 
-   * - total cells
+     - 18,746 (2,758 flops, 18 clock gates)
+   * - total cells, synthesis
      - 216,000
-     - 
-   * - mean cell area (um2)
-     - 0.13
-     - 
-   * - flops per tile
-     -
-     - 
-   * - SLVT share, tile and top
+     - 159,050
+   * - total instances, placed, before the clock trees
+     - 216,000
+     - 181,323
+   * - SLVT share of placed cells, tile and top
      - at most 32%
-     - 
+     - 8.2% and 3.0%
    * - tile outline (um)
      - 75.06 x 75.06
-     - 
+     - 66.168 x 66.168
    * - top outline (um)
      - 360 x 265
-     - 
+     - 325.512 x 247.860

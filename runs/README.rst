@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, ideal clocks,
+placement parasitics. Hold is at FF before any clock tree or hold repair.
+Nothing has been routed yet, so overflow and DRC counts do not exist. The
+SRAM Liberty is typical only, so every figure that crosses a macro is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 12 10 10 10 10 10 15
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - tile_place_1
+     - tile
+     - placement
+     - -402
+     - not kept
+     - not kept
+     - n/a
+     - n/a
+     - not kept
+   * - tile_place_2
+     - tile
+     - placement
+     - +73.7
+     - 0
+     - -40.6
+     - n/a
+     - n/a
+     - 4,378 (die)
+   * - tile_place_3
+     - tile
+     - placement
+     - +20.5
+     - 0
+     - -40.5
+     - n/a
+     - n/a
+     - 4,378 (die)
+   * - top_place_1
+     - top
+     - placement
+     - -343.0
+     - -4,131
+     - not kept
+     - n/a
+     - n/a
+     - 80,681 (die)
+   * - top_place_2
+     - top
+     - placement
+     - +22.6
+     - 0
+     - -0.6
+     - n/a
+     - n/a
+     - 80,681 (die)
+
+Records:
+
+- ``tile_place.rst``: the tile from -402 ps to +20.5 ps.
+- ``top_place.rst``: the top's first placement, the drain fix and the
+  tile-view fault.
+- ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
+
+Pictures: ``idg_tile_place.png`` (placed tile, 66.168 um square) and
+``idg_top_place.png`` (placed top, 325.512 x 247.860 um, standard cells too
+small to show at this scale).
