@@ -126,7 +126,7 @@ $(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_
 # Floorplan and scan targets, and the placed-design gate in each mode, on a
 # placed database. Mode constraints are constraints/LEVEL.MODE.sdc.
 $(1)-check: $(BUILD)/$(1)/$(CHECK_STAGE).odb
-	$$(call run,$(1),check_floorplan,$$($(1)_LAYOUT_ENV) $$($(1)_FLOORPLAN) $$($(1)_GLOBAL_PLACE) CHECK_DB=$$<,$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl)
+	$$(call run,$(1),check_floorplan,$$($(1)_LAYOUT_ENV) $$($(1)_FLOORPLAN) $$($(1)_GLOBAL_PLACE) $$($(1)_CHECK) CHECK_DB=$$<,$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl)
 	$$(call run,$(1),check_placed_func,$$($(1)_LAYOUT_ENV) CHECK_DB=$$< CHECK_SDC=constraints/$(1).func.sdc,$(OPENROAD) -exit -no_init scripts/check_placed.tcl)
 	$$(call run,$(1),check_placed_shift,$$($(1)_LAYOUT_ENV) CHECK_DB=$$< CHECK_SDC=constraints/$(1).shift.sdc,$(OPENROAD) -exit -no_init scripts/check_placed.tcl)
 	@cat $(BUILD)/$(1)/reports/check_floorplan.txt $(BUILD)/$(1)/reports/check_placed_func.txt $(BUILD)/$(1)/reports/check_placed_shift.txt

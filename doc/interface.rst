@@ -1073,7 +1073,7 @@ cell has not been measured yet, and the broadcast figure's bound is the plan's.
      - 10
    * - lane input to the sum in its holding register
      -
-     -
+     - 10
    * - ``u_tile7`` return output to the accumulator write
      -
      - 11

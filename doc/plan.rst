@@ -602,22 +602,22 @@ with the 58% starting utilization, and the top's outline followed the tiles.
      - 2
    * - cells per tile, current synthesis
      - 25,000
-     - 17,538 (2,407 flops, 22 clock gates)
+     - 17,346 (2,421 flops, 22 clock gates)
    * - top's own cells, synthesis
      - 16,000
      - 18,746 (2,758 flops, 18 clock gates)
    * - total cells, synthesis
      - 216,000
-     - 159,050
+     - 157,514
    * - total instances, placed, before the clock trees
      - 216,000
-     - 181,323
+     - 180,577
    * - SLVT share of placed cells, tile and top
      - at most 32%
-     - 8.2% and 3.0%
+     - 7.2% and 3.0%
    * - tile outline (um)
      - 75.06 x 75.06
-     - 66.168 x 66.168
+     - 66.888 x 66.984
    * - top outline (um)
      - 360 x 265
-     - 325.512 x 247.860
+     - 327.402 x 248.670

@@ -57,3 +57,10 @@ idg_top-wires: $(BUILD)/idg_top/3_place.odb
 
 # PICTURE
 idg_top_IMAGE_RESOLUTION := 0.5
+
+# FLOORPLAN CHECK
+# Row 2 is turned by 180 degrees. Each SRAM pair faces its shared pin channel,
+# so the west one of a pair is mirrored.
+idg_top_CHECK := PIN_SIDES="south=s_vis_*,s_scr_*,m_sg_* west=*" \
+  PIN_LAYERS="south=M5 west=M4" PIN_ORDER=s_vis,s_scr,m_sg SUPPLY_PIN_LAYER=M9 MACRO_HALO=2 \
+  MACRO_ORIENTATIONS="u_tile0=R0 u_tile1=R0 u_tile2=R0 u_tile3=R0 u_tile4=R180 u_tile5=R180 u_tile6=R180 u_tile7=R180 u_nterm.*=MY u_vis0.*=MY u_scr_p0.*=MY u_scr_q0.*=MY u_acc0.*=MY u_*=R0"

@@ -42,12 +42,12 @@ estimate.
    * - tile_place_3
      - tile
      - placement
-     - +20.5
+     - +22.3
      - 0
      - -40.5
      - n/a
      - n/a
-     - 4,378 (die)
+     - 4,480 (die)
    * - top_place_1
      - top
      - placement
@@ -60,20 +60,20 @@ estimate.
    * - top_place_2
      - top
      - placement
-     - +22.6
+     - +22.3
      - 0
-     - -0.6
+     - -0.5
      - n/a
      - n/a
-     - 80,681 (die)
+     - 81,415 (die)
 
 Records:
 
-- ``tile_place.rst``: the tile from -402 ps to +20.5 ps.
+- ``tile_place.rst``: the tile from -402 ps to +22.3 ps.
 - ``top_place.rst``: the top's first placement, the drain fix and the
   tile-view fault.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 
-Pictures: ``idg_tile_place.png`` (placed tile, 66.168 um square) and
-``idg_top_place.png`` (placed top, 325.512 x 247.860 um, standard cells too
+Pictures: ``idg_tile_place.png`` (placed tile, 66.888 x 66.984 um) and
+``idg_top_place.png`` (placed top, 327.402 x 248.670 um, standard cells too
 small to show at this scale).

@@ -32,23 +32,24 @@ between tiles and their skew.
 tile_place_3
 ------------
 
-With the 650 ps output budget and the lane's phase sum split over two stages:
+With the 650 ps output budget, the lane's phase sum split over two stages and
+the per-tile reset copies kept apart at the top:
 
 ::
 
-    setup_wns_ss 20.5
+    setup_wns_ss 22.3
     setup_tns_ss 0.0
     hold_wns_ff -40.5
-    Startpoint: fwd_out_vis[42]$_DFF_P_
-    Endpoint: fwd_out_vis[42] (output port clocked by clk)
-       94.8   94.8 v fwd_out_vis[42]$_DFF_P_/QN (SDFHx2_ASAP7_75t_R)
-       17.9  112.7 ^ _19935_/Y (INVx1_ASAP7_75t_SL)
+    Startpoint: fwd_out_nterm[0]$_DFF_P_
+    Endpoint: fwd_out_nterm[0] (output port clocked by clk)
+       72.8   72.8 ^ fwd_out_nterm[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+       33.0  105.8 v _18929_/Y (INVx1_ASAP7_75t_R)
      -650.0  212.0   output external delay
-               20.5   slack (MET)
+               22.3   slack (MET)
 
-The worst internal register-to-register path has +79.1 ps. The hold figure is
-the -40 ps input minimum delay going straight into flops, which the clock
-tree stage repairs.
+The worst register-to-register path has +62.0 ps. The hold figure is the
+-40 ps input minimum delay going straight into flops, which the clock tree
+stage repairs.
 
 .. list-table::
    :header-rows: 1
@@ -57,17 +58,21 @@ tree stage repairs.
      - tile_place_2
      - tile_place_3
    * - WNS at SS (ps)
-     - +73.7
-     - +20.5 (output budget 650 ps)
+     - +73.7 (output budget 450 ps)
+     - +22.3 (output budget 650 ps)
+   * - cells at synthesis
+     - 17,251
+     - 17,346 (2,421 flops, 22 clock gates)
    * - placed instances
      - 18,952
-     - 18,972
+     - 18,878
    * - SLVT share of placed cells
      - 8.2%
-     - 8.2%
+     - 7.2%
 
-The floorplan check passed on tile_place_3: 58.08% starting utilization,
-416 pins on their edges and layers, 203 east/west pairs with 0.000 um offset,
-2,216 scan flops in two chains of 1,108.
+The floorplan check passed on tile_place_3: 57.91% starting utilization
+(2,427.6 um2 of cells in a 4,192.0 um2 core), 416 pins on their edges and
+layers, 203 east/west pairs with 0.000 um offset, 2,421 scan flops in two
+chains of 1,210 and 1,211.
 
 Not checked here: clock tree, hold repair, routing.

@@ -26,16 +26,19 @@ top_place_2
 
 ::
 
-    instances 29547
-    setup_wns_ss 22.6
+    instances 29553
+    setup_wns_ss 22.3
     setup_tns_ss 0.0
-    hold_wns_ff -0.6
+    hold_wns_ff -0.5
     Startpoint: u_post.high_re1[0]$_DFF_P_
     Endpoint: u_post.r_re2[2]$_DFF_P_
                    22.3   slack (MET)
 
 The worst path is ``post``'s saturation test of the rounded 40-bit sum
-(N1), a chain of OR gates over the high bits.
+(N1), a chain of OR gates over the high bits. The top's own logic came to
+18,746 cells at synthesis (2,758 flops, 18 clock gates), and the floorplan
+check passed: 393 stream pins in order on the south edge, 17 macros in their
+orientations with no row within 2 um, four chains of 689 and 690 flops.
 
 Tile view fault
 ---------------

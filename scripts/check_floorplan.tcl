@@ -28,24 +28,29 @@ proc layer_level {name} {
 
 # UTILIZATION
 # The core is sized from the synthesized netlist itself: every kit cell that it
-# instantiates, at its LEF size.
-set netlist [open $::env(LEVEL_DIR)/1_synth.v]
-set cell_area 0.0
-set cells 0
-while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $line -> master_name]} {
-    set master [[ord::get_db] findMaster $master_name]
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    incr cells
+# instantiates, at its LEF size. Only the tile has a starting utilization
+# target; the top's outline follows its tiles and SRAMs.
+if {[info exists ::env(UTILIZATION)]} {
+  set netlist [open $::env(LEVEL_DIR)/1_synth.v]
+  set cell_area 0.0
+  set cells 0
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $line -> master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      incr cells
+    }
   }
+  close $netlist
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set utilization [expr {$cell_area / $core_area}]
+  check [expr {$cells > 0 && abs($utilization - $::env(UTILIZATION)) <= 0.005}] utilization \
+    [format "synthesized %.1f um2 in a core of %.1f um2 is %.2f%%, target %.0f%% within 0.5 points" \
+      $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION)}]]
+} else {
+  lappend results [format "%-4s %-18s %s" N/A utilization "no starting utilization target at this level"]
 }
-close $netlist
-set core [$block getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {$cell_area / $core_area}]
-check [expr {$cells > 0 && abs($utilization - $::env(UTILIZATION)) <= 0.005}] utilization \
-  [format "synthesized %.1f um2 in a core of %.1f um2 is %.2f%%, target %.0f%% within 0.5 points" \
-    $cell_area $core_area [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION)}]]
 
 # PIN SIDES AND LAYERS
 set die [$block getDieArea]
@@ -89,6 +94,34 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $misplaced] == 0}] pin_sides \
   "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins signal pins on their edge and layer[detail $misplaced]"
+
+# STREAM PIN ORDER
+# The stream pins run west to east in the neighbour's order: each stream's
+# tdata from bit 0 to 127, then tvalid, tready and tlast.
+if {[info exists ::env(PIN_ORDER)]} {
+  set expected {}
+  foreach stream [split $::env(PIN_ORDER) ,] {
+    for {set bit 0} {$bit < 128} {incr bit} { lappend expected "${stream}_tdata\[$bit\]" }
+    lappend expected ${stream}_tvalid ${stream}_tready ${stream}_tlast
+  }
+  set found {}
+  foreach name $expected {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { lappend found [list $name none]; continue }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend found [list $name [expr {[$box xMin] + [$box xMax]}]]
+  }
+  set out_of_order {}
+  set previous -1
+  foreach item $found {
+    lassign $item name x
+    if {$x eq "none"} { lappend out_of_order "$name is missing"; continue }
+    if {$x <= $previous} { lappend out_of_order "$name is not east of the pin before it" }
+    set previous $x
+  }
+  check [expr {[llength $out_of_order] == 0}] pin_order \
+    "[llength $expected] stream pins west to east as [join [split $::env(PIN_ORDER) ,] {, }][detail $out_of_order]"
+}
 
 # PARTNER OFFSETS
 # Each east pin lies within one track of its west partner, on the same layer.
@@ -140,6 +173,8 @@ check [expr {$supply_layers eq [list $::env(SUPPLY_PIN_LAYER)]}] supply_pins \
   "supply pins on [join $supply_layers {, }], wanted $::env(SUPPLY_PIN_LAYER)"
 
 # MACROS
+# The keep-out is judged on the placement rows, which the floorplan cuts
+# around each macro, so that it holds from global placement on.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -149,23 +184,30 @@ set orientations [env_list MACRO_ORIENTATIONS]
 set crowded {}
 set turned {}
 foreach macro $macros {
-  if {[llength $orientations] && [$macro getOrient] ni $orientations} {
-    lappend turned "[$macro getName] is [$macro getOrient]"
+  set allowed {}
+  foreach entry $orientations {
+    if {[regexp {^([^=]+)=(.+)$} $entry -> pattern wanted]} {
+      if {[string match $pattern [$macro getName]]} { set allowed [split $wanted ,]; break }
+    } else {
+      lappend allowed $entry
+    }
+  }
+  if {[llength $orientations] && [$macro getOrient] ni $allowed} {
+    lappend turned "[$macro getName] is [$macro getOrient], wanted [join $allowed { or }]"
   }
   set box [$macro getBBox]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "UNPLACED"} continue
-    set cell [$inst getBBox]
+  foreach row [$block getRows] {
+    set cell [$row getBBox]
     if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo &&
         [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
-      lappend crowded "[$inst getName] inside the keep-out of [$macro getName]"
+      lappend crowded "row [$row getName] inside the keep-out of [$macro getName]"
     }
   }
 }
 check [expr {[llength $crowded] == 0}] macro_keepouts \
-  "[llength $macros] macros, keep-out [format %.2f [microns $halo]] um[detail $crowded]"
+  "[llength $macros] macros, no row within [format %.2f [microns $halo]] um[detail $crowded]"
 check [expr {[llength $turned] == 0}] macro_orientation \
-  "[llength $macros] macros in [expr {[llength $orientations] ? [join $orientations {, }] : {any orientation}}][detail $turned]"
+  "[llength $macros] macros as [expr {[llength $orientations] ? [join $orientations {, }] : {any orientation}}][detail $turned]"
 
 # ROUTING LAYERS
 # The settings and the drawn grid stay within the specification's layers.
@@ -213,6 +255,7 @@ set scan_flops [dict create]
 foreach cell [all_registers -cells] {
   set reference [get_property $cell ref_name]
   if {[string match ICG* $reference]} continue
+  if {[[[ord::get_db] findMaster $reference] isBlock]} continue
   if {![string match SDFH* $reference]} {
     lappend plain "[get_full_name $cell] ($reference)"
   }
