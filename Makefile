@@ -95,6 +95,7 @@ $$(eval $$(call stamp,$(BUILD)/$(1)/1_synth.stamp,flow/synth.tcl $$($(1)_RTL),$$
 $$(eval $$(call stamp,$(BUILD)/$(1)/2_floorplan.stamp,flow/common.tcl flow/floorplan.tcl flow/scan.tcl $$($(1)_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_FLOORPLAN)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_1_place_gp.stamp,flow/common.tcl flow/global_place.tcl flow/scan.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_GLOBAL_PLACE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_PLACE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
@@ -109,6 +110,9 @@ $(BUILD)/$(1)/3_1_place_gp.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/3_1_
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_place_gp.odb $(BUILD)/$(1)/3_place.stamp
 	$$(call run,$(1),3_place,$$($(1)_LAYOUT_ENV) $$($(1)_PLACE),$(OPENROAD) -exit -no_init flow/place.tcl)
 
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/4_cts.stamp
+	$$(call run,$(1),4_cts,$$($(1)_LAYOUT_ENV) $$($(1)_CTS),$(OPENROAD) -exit -no_init flow/cts.tcl)
+
 # One session a corner, because a timing model written with both corners
 # loaded gets the slow clock-to-output in the fast view.
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$$($(1)_VIEW_SOURCE) $(BUILD)/$(1)/views.stamp
@@ -116,11 +120,12 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUI
 	$$(call run,$(1),views_tt,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_CORNER=tt,$(OPENROAD) -exit -no_init flow/views.tcl)
 	$$(call run,$(1),views_ff,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_CORNER=ff,$(OPENROAD) -exit -no_init flow/views.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-cts $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place-gp: $(BUILD)/$(1)/3_1_place_gp.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
+$(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib
 
 # Floorplan and scan targets, and the placed-design gate in each mode, on a

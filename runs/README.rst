@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Timing is at SS
-(0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, ideal clocks,
-placement parasitics. Hold is at FF before any clock tree or hold repair.
+(0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, with ideal clocks
+before the clock tree and placement parasitics. Hold is at FF, before hold repair except in tile_cts_1.
 Nothing has been routed yet, so overflow and DRC counts do not exist. The
 SRAM Liberty is typical only, so every figure that crosses a macro is an
 estimate.
@@ -48,6 +48,15 @@ estimate.
      - n/a
      - n/a
      - 4,480 (die)
+   * - tile_cts_1
+     - tile
+     - clock tree
+     - +7.9
+     - 0
+     - -14.3
+     - n/a
+     - n/a
+     - 4,480 (die)
    * - top_place_1
      - top
      - placement
@@ -72,6 +81,7 @@ Records:
 - ``tile_place.rst``: the tile from -402 ps to +22.3 ps.
 - ``top_place.rst``: the top's first placement, the drain fix and the
   tile-view fault.
+- ``tile_cts.rst``: the tile's first clock tree.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 
 Pictures: ``idg_tile_place.png`` (placed tile, 66.888 x 66.984 um) and

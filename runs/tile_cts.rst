@@ -1,0 +1,46 @@
+Tile clock tree
+===============
+
+tile_cts_1
+----------
+
+The first clock tree of ``idg_tile`` (stage ``4_cts``, not yet used for the
+tile's views) was built on tile_place_3 with a BUFx12 root, BUFx4 to BUFx12
+branches, M5 wire estimates, the constraints read again with the tree marked
+as built, and setup then hold repair.
+
+::
+
+    instances 21242
+    setup_wns_ss 7.9
+    setup_tns_ss 0.0
+    hold_wns_ff -14.3
+    [INFO RSZ-0046] Found 1019 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 182 hold buffers.
+
+Latency at SS runs from 109 ps to 259 ps (within the 350 ps insertion
+target), with 150 ps of skew between the gated and free branches. The hold
+misses left are ``ret_in_valid`` into the return flops: the input's -40 ps
+minimum delay counts from the mean arrival at the port registers (121 ps at
+FF), while the return flops are clocked at 149 ps, so the mean sits early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile_place_3
+     - tile_cts_1
+   * - WNS at SS (ps)
+     - +22.3
+     - +7.9
+   * - hold at FF (ps)
+     - -40.5
+     - -14.3
+   * - instances
+     - 18,878
+     - 21,242
+
+Next: balance the port registers' branch against the mean, or repair the
+return input's hold with delay cells on the select, before the views are
+taken from this stage. Not checked: routing, the views, the top against them.

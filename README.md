@@ -4,7 +4,7 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 ![Placed idg_top](runs/idg_top_place.png)
 
-The design is **not signed off**. It is placed at both levels on its designed floorplan. Clock trees, routing, GDS, the hand-off views and a whole sign-off run come next.
+The design is **not signed off**. It is placed at both levels on its designed floorplan, and the tile has a first clock tree. Clock trees at the top, routing, GDS, the hand-off views and a whole sign-off run come next.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ Figures come from commit c65a7f1 and the runs named in `runs/README.rst`. Timing
 | Stream ports | 355 ps in and out | in the SDC, met at placement | top_place_2 |
 | AXI4-Lite | 562.5 MHz, 890 ps | in the SDC, met at placement | top_place_2 |
 | Skew across tiles and top | 100 ps | not measured (no clock tree yet) | |
-| Tile insertion delay | 350 ps | not measured (no clock tree yet) | |
+| Tile insertion delay | 350 ps | 109 to 259 ps at SS, first tile tree (not yet in the views) | tile_cts_1 |
 | SLVT share | at most 32% | tile 7.2%, top 3.0% of placed cells | tile_place_3, top_place_2 |
 | Chain pin offsets | within one track | 0.000 um in the tile; row 2's M6 pins 8 nm off the top's tracks | check_floorplan, top_place_1 |
 | Tile starting utilization | 58% | 57.91% | check_floorplan |
@@ -34,7 +34,7 @@ The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,3
 Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL of every unit, the self-checking testbench with twelve runs, the constraints of both levels in both modes, the flow through placement at both levels with scan flops, stitched chains and clock gates, and the CI gates.
 
 Open:
-- clock trees, hold repair, routing, GDS, the tile's views after its clock tree, and a whole sign-off run at both levels;
+- the top's clock tree, hold repair at both levels (the tile's first tree leaves -14.3 ps at FF), routing, GDS, the tile's views after its clock tree, and a whole sign-off run at both levels;
 - flat timing across all eight tiles, skew and insertion delay, IR drop;
 - row 2's M6 chain pins sit 8 nm off the top's M6 tracks (the M4 and M6 track offsets cannot both be met under a 180-degree turn);
 - three mutant survivors that change nothing at the ports (`runs/mutant_base.rst`);
@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model tests, `signoff run --only lock,design,bench` at both levels with mutants at the top, the tile flow through global placement with its floorplan and placed-design gates, the top through global placement with the same gates, and `signoff run --early` on both levels.
 
-Other targets: `make all` builds both levels through placement and the tile's views, `make rebuild` does so from an empty build folder, and `make LEVEL-image` draws a placed level.
+Other targets: `make all` builds both levels through placement and the tile's views, `make idg_tile-cts` builds the tile's clock tree, `make rebuild` builds `all` from an empty build folder, and `make LEVEL-image` draws a placed level.
 
 ## Layout of the repository
 
