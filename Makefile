@@ -96,7 +96,7 @@ $$(eval $$(call stamp,$(BUILD)/$(1)/2_floorplan.stamp,flow/common.tcl flow/floor
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_1_place_gp.stamp,flow/common.tcl flow/global_place.tcl flow/scan.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_GLOBAL_PLACE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_PLACE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE) $$($(1)_VIEW)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	$$(call run,$(1),1_synth,$$($(1)_SYNTH_ENV),$(YOSYS) -c flow/synth.tcl)
@@ -116,9 +116,9 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/4_cts.stamp
 # One session a corner, because a timing model written with both corners
 # loaded gets the slow clock-to-output in the fast view.
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$$($(1)_VIEW_SOURCE) $(BUILD)/$(1)/views.stamp
-	$$(call run,$(1),views_ss,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_CORNER=ss,$(OPENROAD) -exit -no_init flow/views.tcl)
-	$$(call run,$(1),views_tt,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_CORNER=tt,$(OPENROAD) -exit -no_init flow/views.tcl)
-	$$(call run,$(1),views_ff,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) VIEW_CORNER=ff,$(OPENROAD) -exit -no_init flow/views.tcl)
+	$$(call run,$(1),views_ss,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_CORNER=ss,$(OPENROAD) -exit -no_init flow/views.tcl)
+	$$(call run,$(1),views_tt,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_CORNER=tt,$(OPENROAD) -exit -no_init flow/views.tcl)
+	$$(call run,$(1),views_ff,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_CORNER=ff,$(OPENROAD) -exit -no_init flow/views.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-cts $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
 $(1)-synth: $(BUILD)/$(1)/1_synth.v

@@ -579,7 +579,7 @@ Measured figures
 ================
 
 We measured these at the first synthesis and at placement (runs tile_place_3
-and top_place_2). ``LANES`` stays at 2. One lane a tile is the only other
+and top_place_3). ``LANES`` stays at 2. One lane a tile is the only other
 choice, and it misses the 16,384-cycle throughput and lies further from the
 cell estimate. The tile came out smaller than planned, so its outline shrank
 with the 58% starting utilization, and the top's outline followed the tiles.
@@ -611,7 +611,7 @@ with the 58% starting utilization, and the top's outline followed the tiles.
      - 157,514
    * - total instances, placed, before the clock trees
      - 216,000
-     - 180,577
+     - 180,593
    * - SLVT share of placed cells, tile and top
      - at most 32%
      - 7.2% and 3.0%

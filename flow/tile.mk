@@ -31,8 +31,10 @@ idg_tile_GLOBAL_PLACE := PLACE_DENSITY=0.70 SCAN_STRIP_WIDTH=5
 idg_tile_PLACE := SETUP_MARGIN=20
 
 # VIEWS
-# The abstract follows the tile to the latest stage that it has reached.
-idg_tile_VIEW_SOURCE := 3_place.odb
+# The abstract follows the tile to the latest stage that it has reached, and
+# from the clock tree on it is timed with the tree propagated.
+idg_tile_VIEW_SOURCE := 4_cts.odb
+idg_tile_VIEW := VIEW_CLOCK=propagated
 idg_tile_VIEW_SDC := constraints/idg_tile.func.sdc
 
 # PICTURE

@@ -19,11 +19,12 @@ foreach port [env_list FREE_PORTS] {
 read_wire_models
 estimate_parasitics -placement
 
-# Before the clock tree the clock net has no buffers and thousands of sinks.
-# It is taken as ideal, as the top takes its own clock at the same stage, so
-# that the model carries no latency of an unbuffered net.
-if {![get_property [get_clocks clk] is_propagated]} {
-  set_ideal_network [get_ports clk]
+# A view taken after the clock tree times the tree as built, so that its arcs
+# and its clock-tree path agree. Taken before the tree with an ideal clock,
+# the model kept the unbuffered clock net as a 711 ps tree path that its arcs
+# did not contain, and the top saw every tile output 700 ps early.
+if {[env_value VIEW_CLOCK ideal] eq "propagated"} {
+  set_propagated_clock [all_clocks]
 }
 
 # TIMING MODEL

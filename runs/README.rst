@@ -75,12 +75,21 @@ estimate.
      - n/a
      - n/a
      - 81,415 (die)
+   * - top_place_3
+     - top
+     - placement
+     - +22.5
+     - 0
+     - -0.6
+     - n/a
+     - n/a
+     - 81,415 (die)
 
 Records:
 
 - ``tile_place.rst``: the tile from -402 ps to +22.3 ps.
-- ``top_place.rst``: the top's first placement, the drain fix and the
-  tile-view fault.
+- ``top_place.rst``: the top's first placement, the drain fix, the
+  tile-view fault and the placement on the tile's post-tree views.
 - ``tile_cts.rst``: the tile's first clock tree.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 

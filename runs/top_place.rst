@@ -69,8 +69,52 @@ added the 711 ps on the tile clock pins:
    * - second return stage to ``post``
      - +323
 
-The views will be written after the tile's clock tree, which removes the
-fault, and flat timing across all eight tiles will judge every hop.
+top_place_3
+-----------
+
+The tile's views are now written from its clock tree (tile_cts_1) with the
+tree propagated, so that each arc and the clock-tree path carry the same
+tree. The view's ``max_clock_tree_path`` is 194 ps at SS and an output arc
+such as ``fwd_out_valid`` 345 ps. The top was placed again on these views:
+
+::
+
+    instances 29569
+    setup_wns_ss 22.5
+    setup_tns_ss 0.0
+    hold_wns_ff -0.6
+    Startpoint: u_tile3 (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: u_tile4 (rising edge-triggered flip-flop clocked by clk)
+     198.4  198.4 v u_tile3/fwd_out_nterm_valid (idg_tile)
+      53.6  252.0 v wire4843/Y (BUFx6f_ASAP7_75t_L)
+    -145.5  716.5   macro clock tree delay
+               386.0   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - top_place_1, compensated by hand (ps)
+     - top_place_3 (ps)
+   * - U-turn, ``u_tile3`` to ``u_tile4``, setup at SS
+     - +403
+     - +386
+   * - U-turn, hold at FF
+     - not measured
+     - +229
+   * - ``u_tile7`` to the first return stage
+     - +553
+     - +528.6
+   * - first to second return stage
+     - +646
+     - +662.7
+   * - second return stage to ``post``
+     - +323
+     - +332.4
+
+The worst path of the placed top is again in ``post`` (+22.5 ps), so the
+paths through tile pins now carry real figures. Flat timing across all eight
+tiles remains the judge of every hop.
 
 Other findings, still open:
 

@@ -13,18 +13,18 @@ Figures come from commit c65a7f1 and the runs named in `runs/README.rst`. Timing
 | Target | Specification | Measured | Run or check |
 | --- | --- | --- | --- |
 | Core clock, tile | 889 ps | WNS +22.3 ps, TNS 0 | tile_place_3 |
-| Core clock, top | 889 ps | WNS +22.3 ps, TNS 0 (own paths; tile-pin paths need the post-tree tile view) | top_place_2 |
-| Hold at FF | no violation | tile -40.5 ps, top -0.5 ps, before hold repair | tile_place_3, top_place_2 |
-| Stream ports | 355 ps in and out | in the SDC, met at placement | top_place_2 |
-| AXI4-Lite | 562.5 MHz, 890 ps | in the SDC, met at placement | top_place_2 |
+| Core clock, top | 889 ps | WNS +22.5 ps, TNS 0, on the tile's post-tree views | top_place_3 |
+| Hold at FF | no violation | tile -14.3 ps after its first hold repair, top -0.6 ps before hold repair | tile_cts_1, top_place_3 |
+| Stream ports | 355 ps in and out | in the SDC, met at placement | top_place_3 |
+| AXI4-Lite | 562.5 MHz, 890 ps | in the SDC, met at placement | top_place_3 |
 | Skew across tiles and top | 100 ps | not measured (no clock tree yet) | |
 | Tile insertion delay | 350 ps | 109 to 259 ps at SS, first tile tree (not yet in the views) | tile_cts_1 |
-| SLVT share | at most 32% | tile 7.2%, top 3.0% of placed cells | tile_place_3, top_place_2 |
+| SLVT share | at most 32% | tile 7.2%, top 3.0% of placed cells | tile_place_3, top_place_3 |
 | Chain pin offsets | within one track | 0.000 um in the tile; row 2's M6 pins 8 nm off the top's tracks | check_floorplan, top_place_1 |
 | Tile starting utilization | 58% | 57.91% | check_floorplan |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | not measured | |
 | Throughput | 16,384 cycles a pass | 16,384 | bench, workload run |
-| Cells | about 216,000 | 157,514 synthesized, 180,577 placed | tile 17,346 and top 18,746 at synthesis |
+| Cells | about 216,000 | 157,514 synthesized, 180,593 placed (tiles before their tree) | tile 17,346 and top 18,746 at synthesis |
 | Sign-off | SIGNOFF PASS at both levels | lock, design, bench pass at both levels; mutants pass at the top | CI |
 
 The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,346 cells, and one lane to 9,085, so `LANES` stays at 2, which is also the only choice that meets the throughput. The design is not padded to the estimate.
