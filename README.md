@@ -8,7 +8,7 @@ The design is **not signed off**. It is placed at both levels on its designed fl
 
 ## Targets and results
 
-Figures come from commit c65a7f1 and the runs named in `runs/README.rst`. Timing is at placement, with ideal clocks, at SS with 5% OCV and 27 ps setup uncertainty. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
+Figures come from commit baab0fd and the runs named in `runs/README.rst`. Timing is at placement with ideal clocks (propagated for the tile's tree in tile_cts_1), at SS with 5% OCV and 27 ps setup uncertainty. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
 
 | Target | Specification | Measured | Run or check |
 | --- | --- | --- | --- |
