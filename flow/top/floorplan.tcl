@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 
-# HELPERS
+# PROCEDURES
 # Instances are found by the top-level name, so a wrapper level in the
 # netlist (u_vis0/u_ram or u_vis0.u_ram) does not matter.
 proc macro_instance {name} {
