@@ -24,6 +24,9 @@ target), with 150 ps of skew between the gated and free branches. The hold
 misses left are ``ret_in_valid`` into the return flops: the input's -40 ps
 minimum delay counts from the mean arrival at the port registers (121 ps at
 FF), while the return flops are clocked at 149 ps, so the mean sits early.
+The same paths keep only +16.5 ps of setup at SS, so hold buffers worth
+14 ps at FF (about 30 ps at SS) would break setup. The window has to come
+from the clock, not from more repair.
 
 .. list-table::
    :header-rows: 1
