@@ -47,6 +47,12 @@ export PLACE_SITE := asap7sc7p5t
 export MACRO_ROW_HALO := 2
 export THREADS
 
+# Fill in each Vt, because a gap takes the implant of its neighbours, and the streams and technology file for the GDS.
+FILL_CELLS := $(foreach vt,$(VT_FLAVOURS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
 PLATFORM_SETTINGS := $(VT_FLAVOURS) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) $(CELL_LEFS) $(DONT_USE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_ROW_HALO)
 
 # LEVELS
@@ -54,7 +60,8 @@ PLATFORM_SETTINGS := $(VT_FLAVOURS) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) $(CELL_LEFS
 # NAME_SDC, NAME_DEPENDS (files that the floorplan needs, such as views of
 # hardened blocks), NAME_VIEW_SOURCE, NAME_VIEW_SDC and the settings of each
 # stage (NAME_SYNTH, NAME_LAYOUT, NAME_FLOORPLAN, NAME_GLOBAL_PLACE,
-# NAME_PLACE) as VARIABLE=value words. NAME_LAYOUT holds what every layout
+# NAME_PLACE, NAME_CTS, NAME_ROUTE) as VARIABLE=value words, and may list
+# hook scripts of its clock tree stage in NAME_CTS_SCRIPTS. NAME_LAYOUT holds what every layout
 # stage reads.
 LEVELS :=
 include flow/tile.mk
@@ -95,7 +102,11 @@ $$(eval $$(call stamp,$(BUILD)/$(1)/1_synth.stamp,flow/synth.tcl $$($(1)_RTL),$$
 $$(eval $$(call stamp,$(BUILD)/$(1)/2_floorplan.stamp,flow/common.tcl flow/floorplan.tcl flow/scan.tcl $$($(1)_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_FLOORPLAN)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_1_place_gp.stamp,flow/common.tcl flow/global_place.tcl flow/scan.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_GLOBAL_PLACE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_PLACE)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl $$($(1)_SDC) $$($(1)_CTS_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/5_1_grt.stamp,flow/common.tcl flow/global_route.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/5_2_route.stamp,flow/common.tcl flow/detail_route.tcl,$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/6_final.stamp,flow/common.tcl flow/final.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $(FILL_CELLS)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/gds.stamp,flow/gds.py,$(CELL_GDS) $$($(1)_GDS_FILES) $(KLAYOUT_TECH)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE) $$($(1)_VIEW)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
@@ -113,6 +124,20 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_place_gp.odb $(BUILD)/$(1)/3_place.
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/4_cts.stamp
 	$$(call run,$(1),4_cts,$$($(1)_LAYOUT_ENV) $$($(1)_CTS),$(OPENROAD) -exit -no_init flow/cts.tcl)
 
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/5_1_grt.stamp
+	$$(call run,$(1),5_1_grt,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/global_route.tcl)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_2_route.stamp
+	$$(call run,$(1),5_2_route,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/detail_route.tcl)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/6_final.stamp
+	$$(call run,$(1),6_final,$$($(1)_LAYOUT_ENV) FILL_CELLS="$(FILL_CELLS)",$(OPENROAD) -exit -no_init flow/final.tcl)
+
+# The technology file names its LEFs relative to the DEF's folder, or the
+# stream loses its vias with only a warning.
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/gds.stamp $$($(1)_GDS_FILES)
+	$$(call run,$(1),6_gds,GDS_ALLOW_EMPTY='$$($(1)_GDS_EMPTY)',$(KLAYOUT_PYTHON) flow/gds.py --template $(KLAYOUT_TECH) --def $$< --name $(1) --lefs "$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEF_FILES)" --gds "$(CELL_GDS) $$($(1)_GDS_FILES)" --out $$@)
+
 # One session a corner, because a timing model written with both corners
 # loaded gets the slow clock-to-output in the fast view.
 $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib &: $(BUILD)/$(1)/$$($(1)_VIEW_SOURCE) $(BUILD)/$(1)/views.stamp
@@ -120,12 +145,16 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUI
 	$$(call run,$(1),views_tt,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_CORNER=tt,$(OPENROAD) -exit -no_init flow/views.tcl)
 	$$(call run,$(1),views_ff,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_CORNER=ff,$(OPENROAD) -exit -no_init flow/views.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-cts $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place-gp: $(BUILD)/$(1)/3_1_place_gp.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-final: $(BUILD)/$(1)/6_final.odb
+$(1)-gds: $(BUILD)/$(1)/6_final.gds
 $(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib
 
 # Floorplan and scan targets, and the placed-design gate in each mode, on a
@@ -153,7 +182,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: all rebuild ci-tile clean FORCE
 FORCE:
 
-all: $(foreach level,$(LEVELS),$(level)-place $(level)-views)
+all: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 
 # Every result from the committed files alone.
 rebuild:
@@ -161,6 +190,26 @@ rebuild:
 	$(MAKE) all
 
 ci-tile: idg_tile-check
+
+# SIGN-OFF
+# Every level to GDS and its views, then the sign-off command on each level,
+# the tile first, and the checks that it does not make. Each step runs even
+# when an earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-run
+signoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
+	$(MAKE) signoff-run
+
+OWN_CHECKS ?= flat-timing check-slvt check-chain-pins check-scan-tile check-scan-top check-reset-x check-faults
+
+signoff-run:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "[signoff] $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The function checks and the flow run side by side, with the cores split
@@ -180,14 +229,95 @@ ci-model:
 
 # The top's bench runs every tile, so its mutant draw covers the tile's RTL.
 ci-function:
-	$(SIGNOFF) run signoff/idg_tile.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_tile
-	$(SIGNOFF) run signoff/idg_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_top
+	$(SIGNOFF) run signoff/idg_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_tile
+	$(SIGNOFF) run signoff/idg_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_top
+
+# CI stops before routing. The top is placed on tile views taken from the
+# tile's clock tree, which makes -early and the placed checks meaningful without
+# routing either level.
+CI_TILE_VIEWS := idg_tile_VIEW_SOURCE=4_cts.odb idg_tile_VIEW=VIEW_CLOCK=propagated
 
 ci-flow:
-	$(MAKE) THREADS=6 idg_tile-check idg_tile-views idg_top-check
+	$(MAKE) THREADS=6 $(CI_TILE_VIEWS) idg_tile-check idg_tile-views idg_top-check
 
 ci-early:
 	$(SIGNOFF) run signoff/idg_tile.toml --early $(BUILD)/idg_tile/$(CHECK_STAGE).odb --out $(SIGNOFF_OUT)/early_idg_tile
 	$(SIGNOFF) run signoff/idg_top.toml --early $(BUILD)/idg_top/$(CHECK_STAGE).odb --out $(SIGNOFF_OUT)/early_idg_top
 
 clean: $(foreach level,$(LEVELS),clean-$(level))
+
+# OWN CHECKS
+# Targets of the specification that the sign-off command does not measure.
+# They read the databases as they stand, so that a check never starts a
+# flow run, and fail when one is missing. check-faults feeds every check a
+# broken input and passes only when each one reports the fault.
+CHECKS_DIR := $(BUILD)/checks
+CHECK_TILE_DB ?= $(BUILD)/idg_tile/6_final.odb
+CHECK_TOP_DB ?= $(BUILD)/idg_top/6_final.odb
+CHECK_TOOLS := OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 1
+
+.PHONY: check-own check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-faults
+check-own: check-reset-x check-slvt check-chain-pins check-scan
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	$(CHECK_TOOLS) scripts/scan_shift.sh idg_tile $(CHECK_TILE_DB) 2
+
+# The top is simulated with the tile's netlist in each tile instance.
+check-scan-top:
+	$(CHECK_TOOLS) scripts/scan_shift.sh -t $(CHECK_TILE_DB) idg_top $(CHECK_TOP_DB) 20
+
+check-reset-x:
+	$(CHECK_TOOLS) scripts/reset_x.sh idg_tile
+	$(CHECK_TOOLS) scripts/reset_x.sh idg_top
+
+check-slvt:
+	@status=0; \
+	for db in $(CHECK_TILE_DB) $(CHECK_TOP_DB); do \
+	  echo "[slvt] $$db"; \
+	  CHECK_DB=$$db $(CHECK_OPENROAD) scripts/check_slvt.tcl || status=1; \
+	done; \
+	exit $$status
+
+check-chain-pins:
+	CHECK_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_chain_pins.tcl
+
+# FAULTS
+# Each broken input is made from the current databases or RTL, and each check
+# must fail on it with the line that names the fault.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+RESET_X_FAULT_RTL := $(filter-out rtl/drain.sv,$(sort $(idg_top_RTL) $(idg_tile_RTL))) $(FAULTS_DIR)/drain.sv
+
+define expect_fail
+@echo "[fault] $(1)"
+@if $(2) > $(FAULTS_DIR)/$(1).log 2>&1; then \
+  cat $(FAULTS_DIR)/$(1).log; echo "check-faults: $(1) passed a broken input"; exit 1; \
+fi
+@grep -E '$(3)' $(FAULTS_DIR)/$(1).log || \
+  { cat $(FAULTS_DIR)/$(1).log; echo "check-faults: $(1) failed without naming the fault"; exit 1; }
+endef
+
+check-faults:
+	@mkdir -p $(FAULTS_DIR)
+	CHECK_DB=$(CHECK_TILE_DB) FAULT_DB=$(FAULTS_DIR)/slvt.odb $(CHECK_OPENROAD) scripts/check_slvt_fault.tcl
+	$(call expect_fail,slvt,CHECK_DB=$(FAULTS_DIR)/slvt.odb $(CHECK_OPENROAD) scripts/check_slvt.tcl,^FAIL slvt: .*limit)
+	CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/chain_pins.odb $(CHECK_OPENROAD) scripts/check_chain_pins_fault.tcl
+	$(call expect_fail,chain_pins,CHECK_DB=$(FAULTS_DIR)/chain_pins.odb $(CHECK_OPENROAD) scripts/check_chain_pins.tcl,^FAIL chain_pins partners)
+	sed '/m_sg_tlast <= 1.b0;/d' rtl/drain.sv > $(FAULTS_DIR)/drain.sv
+	! cmp -s rtl/drain.sv $(FAULTS_DIR)/drain.sv
+	$(call expect_fail,reset_x,RESET_X_OUT=$(FAULTS_DIR)/reset_x $(CHECK_TOOLS) scripts/reset_x.sh idg_top $(RESET_X_FAULT_RTL),^FAIL idg_top m_sg_tlast)
+	SCAN_DB=$(CHECK_TILE_DB) FAULT_DB=$(FAULTS_DIR)/scan_shift.odb $(CHECK_OPENROAD) scripts/scan_shift_fault.tcl
+	$(call expect_fail,scan_shift,SCAN_SHIFT_OUT=$(FAULTS_DIR)/scan_shift $(CHECK_TOOLS) scripts/scan_shift.sh idg_tile $(FAULTS_DIR)/scan_shift.odb 2,^FAIL chain [0-9]+:)
+	@echo "check-faults: every check failed on its broken input"
+
+# FLAT TIMING
+# The top with each tile instance expanded to the tile's own netlist and
+# parasitics, in both modes at SS and FF, against the skew and insertion
+# targets. Inputs default to the 6_final.v and 6_final.spef of both levels,
+# and FLAT_TILE_NETLIST, FLAT_TILE_SPEF, FLAT_TOP_NETLIST and FLAT_TOP_SPEF
+# select others. Results go to FLAT_DIR, by default build/flat.
+.PHONY: flat-timing
+flat-timing:
+	BUILD=$(BUILD) scripts/flat_timing.sh

@@ -26,11 +26,12 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # CHAIN INPUTS
-# The minimum of -40 ps is the hold budget for a neighbour tile whose clock
-# arrives up to 40 ps before this one's.
+# The hold budget between two tiles is 40 ps of clock skew. The launch tile
+# keeps its outputs steady for 30 ps after its mean clock arrival, so an input
+# may change 10 ps before this tile's own.
 set chain_inputs [get_ports {fwd_in_* ret_in_*}]
 set_input_delay {*}$outside -max 450 $chain_inputs
-set_input_delay {*}$outside -min -40 $chain_inputs
+set_input_delay {*}$outside -min -10 $chain_inputs
 
 # CHAIN OUTPUTS
 # Outputs leave a flop with at most a buffer behind it, so they take the larger
@@ -38,7 +39,7 @@ set_input_delay {*}$outside -min -40 $chain_inputs
 # between two tiles, the U-turn included.
 set chain_outputs [get_ports {fwd_out_* ret_out_*}]
 set_output_delay {*}$outside -max 650 $chain_outputs
-set_output_delay {*}$outside -min 0 $chain_outputs
+set_output_delay {*}$outside -min -30 $chain_outputs
 
 # CONTROL AND STRAPS
 set control_inputs [get_ports {rst tile_id* scan_en scan_in*}]

@@ -1,15 +1,23 @@
 # CLOCKS
 create_clock -name clk -period 889 [get_ports clk]
 
-set axil_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_div*"]
 # The AXI4-Lite clock is the clock_div gate output, which opens on at most
 # every second core edge. The gate is found by its cell type so that the query
-# survives flattening.
-create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} \
-  [get_pins -of_objects $axil_gate -filter "direction == output"]
+# survives flattening. While the tree is built the gate stays an ordinary
+# gated branch of clk, because the tree builder balances a generated clock's
+# branch on its own and delayed it by about 500 ps.
+set axil_timed [expr {!([info exists ::clock_tree_building] && $::clock_tree_building)}]
+if {$axil_timed} {
+  set axil_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_div*"]
+  create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} \
+    [get_pins -of_objects $axil_gate -filter "direction == output"]
+}
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # MODE
 # Functional mode keeps every scan flop and clock gate out of test.
@@ -49,7 +57,7 @@ set_output_delay {*}$core_outside -max 355 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # AXI4-LITE INTERFACE
-set axil_outside [at_mean_arrival axil_clk]
+set axil_outside [at_mean_arrival [expr {$axil_timed ? "axil_clk" : "clk"}]]
 
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
 set axil_outputs [get_ports -filter "direction == output" s_axil_*]

@@ -5,6 +5,9 @@ create_clock -name clk -period 5000 [get_ports clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -440,8 +440,8 @@ arrive up to about 40 ps after the launch tile's, so the data must take:
    * - required delay, pin to flop
      - 58
 
-We give no credit for the launch flop's clock to output at FF (about 35 ps),
-which keeps it as margin. About 60 ps of pads at FF are about 150 ps at SS,
+The launch flop's clock to output at FF (about 35 ps) counts against this
+only up to the 30 ps that the tile's output minimum promises. About 60 ps of pads at FF are about 150 ps at SS,
 because a buffer is about two to two and a half times slower there.
 
 Tile ports
@@ -462,12 +462,12 @@ their own budgets also meet the hop.
      - Note
    * - ``fwd_in_*``, ``ret_in_*``
      - 450 ps
-     - -40 ps
-     - hold budget for tile-to-tile skew
+     - -10 ps
+     - hold budget for tile-to-tile skew, with the output minimum
    * - ``fwd_out_*``, ``ret_out_*``
      - 650 ps
-     - 0
-     -
+     - -30 ps
+     - outputs hold for 30 ps after the mean clock
    * - ``rst``, ``tile_id``, ``scan_en``, ``scan_in``
      - 450 ps
      - 0
@@ -494,11 +494,16 @@ skew may reach about 150 ps before a hop fails. The output side takes the
 larger share because every chain output is a bare flop, while the return input
 carries the insertion mux and the hold pads.
 
-The minimum input delay of -40 ps lets the data change 40 ps before the
-tile's own clock edge. With the launch flop's clock to output kept as margin
-it covers about 75 ps of tile-to-tile skew at FF, where the 100 ps skew at SS
-shrinks to about 45 ps. The flat timing run across all eight tiles remains
-the check of every hop.
+The two minimum delays share the hold budget of a hop. The launch tile keeps
+its chain outputs steady for 30 ps after its own mean clock arrival (an output
+minimum of -30 ps), and the capture tile accepts a change 10 ps before its own
+(an input minimum of -10 ps), so the capture tile's clock may arrive up to
+40 ps after the launch tile's. The launch flop's clock to output at FF (about
+35 ps) and its output buffer cover the 30 ps. A first split of 0 and -40 ps
+gave the launch side no credit, and the capture tile then needed about 14 ps
+of hold pads at FF on the return insertion mux, whose select keeps only
+16.5 ps of setup at SS (tile_cts_1). The flat timing run across all eight
+tiles remains the check of every hop.
 
 Long wires
 ----------

@@ -11,7 +11,11 @@ set wire_limit {}
 if {[env_value MAX_WIRE_LENGTH ""] ne ""} {
   set wire_limit [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
 }
+# The clock nets are left to the tree builder.
+set clock_nets [get_nets [env_value CLOCK_PORTS clk]]
+set_dont_touch $clock_nets
 repair_design {*}$wire_limit
+unset_dont_touch $clock_nets
 detailed_placement
 
 # TIMING REPAIR

@@ -31,11 +31,18 @@ idg_tile_GLOBAL_PLACE := PLACE_DENSITY=0.70 SCAN_STRIP_WIDTH=5
 idg_tile_PLACE := SETUP_MARGIN=20
 
 # VIEWS
-# The abstract follows the tile to the latest stage that it has reached, and
-# from the clock tree on it is timed with the tree propagated.
-idg_tile_VIEW_SOURCE := 4_cts.odb
-idg_tile_VIEW := VIEW_CLOCK=propagated
+# The abstract and the timing views come from the routed tile, timed with its
+# tree propagated and its extracted parasitics.
+idg_tile_VIEW_SOURCE := 6_final.odb
+idg_tile_VIEW := VIEW_CLOCK=propagated VIEW_SPEF=$(BUILD)/idg_tile/6_final.spef
 idg_tile_VIEW_SDC := constraints/idg_tile.func.sdc
+
+# ROUTING
+# The stock adjustment of a quarter of each layer's tracks.
+idg_tile_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5
+idg_tile_GDS_FILES :=
+idg_tile_GDS_EMPTY :=
+idg_tile_MACRO_LEF_FILES :=
 
 # PICTURE
 idg_tile_IMAGE_RESOLUTION := 0.2

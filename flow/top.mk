@@ -15,7 +15,8 @@ idg_top_SRAM_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_64x256.l
 idg_top_SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 idg_top_MACROS := MACRO_LEFS="$(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef" \
   MACRO_LIBS_SS="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ss.lib" \
-  MACRO_LIBS_FF="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ff.lib"
+  MACRO_LIBS_FF="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ff.lib" \
+  MACRO_LIBS_TT="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_tt.lib"
 
 # SYNTHESIS
 # The tile is a black box from its timing view.
@@ -47,13 +48,30 @@ idg_top_GLOBAL_PLACE := PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5
 idg_top_PLACE := SETUP_MARGIN=20 MAX_WIRE_LENGTH=100
 
 # VIEWS
-idg_top_VIEW_SOURCE := 3_place.odb
+idg_top_VIEW_SOURCE := 6_final.odb
+idg_top_VIEW := VIEW_CLOCK=propagated VIEW_SPEF=$(BUILD)/idg_top/6_final.spef
 idg_top_VIEW_SDC := constraints/idg_top.func.sdc
 
 # LONG WIRES
 .PHONY: idg_top-wires
 idg_top-wires: $(BUILD)/idg_top/3_place.odb
 	$(call run,idg_top,long_wires,$(idg_top_LAYOUT_ENV) CHECK_DB=$<,$(OPENROAD) -exit -no_init flow/top/long_wires.tcl)
+
+# CLOCK TREE
+# The SRAM clock pins wait outside the tree and then join the register tree
+# beside them.
+idg_top_CTS_SCRIPTS := flow/top/cts_before.tcl flow/top/cts_after.tcl
+idg_top_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" SETUP_MARGIN=20 HOLD_MARGIN=10 \
+  CTS_DETACH_MASTERS="fakeram*" CTS_PRE_TCL=flow/top/cts_before.tcl CTS_POST_TCL=flow/top/cts_after.tcl
+
+# ROUTING
+# The SRAMs have no layout of their own in the kit, so their cells stay
+# empty in the GDS.
+idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5
+idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
+idg_top_GDS_EMPTY := fakeram.*
+idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
 
 # PICTURE
 idg_top_IMAGE_RESOLUTION := 0.5

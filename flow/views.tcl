@@ -17,7 +17,11 @@ foreach port [env_list FREE_PORTS] {
   unset_case_analysis [get_ports $port]
 }
 read_wire_models
-estimate_parasitics -placement
+if {[env_value VIEW_SPEF ""] ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # A view taken after the clock tree times the tree as built, so that its arcs
 # and its clock-tree path agree. Taken before the tree with an ideal clock,

@@ -29,17 +29,17 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "fwd_in_*"
-input_ns = [-0.04, 0.45]
+input_ns = [-0.01, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "ret_in_*"
-input_ns = [-0.04, 0.45]
+input_ns = [-0.01, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*_out_*"
-output_ns = [0.0, 0.65]
+output_ns = [-0.03, 0.65]
 load_ff = 4
 
 [[timing.port]]

@@ -71,3 +71,9 @@ output_ns = [0.0, 0.355]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "scr_in"
+text = ["default: state_q <= DATA;"]
+reason = "the reset loads DATA and every transition goes to DATA, FILL or DISCARD, so no input leads to the unused state code"

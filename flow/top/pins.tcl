@@ -117,3 +117,9 @@ foreach {prefix centre} $groups {
   set start [expr {$centre - [llength $names] * $stream_pitch / 2.0}]
   place_edge_pins $names south M5 $start $stream_pitch
 }
+
+# CLOCK NET
+# The core clock crosses the die from the west pin, and timing-driven
+# placement would buffer it before the tree exists. The placement stage
+# clears the mark again once its own repair has run.
+[[ord::get_db_block] findNet clk] setDoNotTouch 1

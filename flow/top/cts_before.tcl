@@ -1,0 +1,39 @@
+# CLOCK ROOT
+# Timing-driven placement buffers the long clock net from the west pin before
+# the tree exists, and a dont_touch mark does not stop it. Those buffers go,
+# so that the tree builder starts from the pin.
+set block [ord::get_db_block]
+set root_buffers {}
+set frontier [list [$block findNet [env_value CTS_ROOT_NET clk]]]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend root_buffers [$inst getName]
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $root_buffers]} {
+  puts "clock root: removing [join $root_buffers { }]"
+  remove_buffers {*}$root_buffers
+}
+
+# MACRO CLOCK PINS
+# Listed macros leave the clock net while the tree is built, because the tree
+# builder would put them on one macro tree with the hardened blocks and clock
+# them well before the registers that they talk to.
+set detached {}
+foreach pattern [env_list CTS_DETACH_MASTERS] {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne [env_value CTS_ROOT_NET clk]} continue
+      lappend detached [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
