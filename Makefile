@@ -227,9 +227,9 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 
-# The top's bench runs every tile, so its mutant draw covers the tile's RTL.
+# The tile has a bench of its own, so each level draws its own mutants.
 ci-function:
-	$(SIGNOFF) run signoff/idg_tile.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_tile
+	$(SIGNOFF) run signoff/idg_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_tile
 	$(SIGNOFF) run signoff/idg_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_idg_top
 
 # CI stops before routing. The top is placed on tile views taken from the

@@ -19,45 +19,23 @@
     "sync": true
   },
   "bench": {
-    "top": "idg_tb",
+    "top": "idg_tile_tb",
     "files": [
-      "rtl/sync_reset.sv",
-      "rtl/sram_256x128.sv",
-      "rtl/sram_64x256.sv",
-      "rtl/clock_div.sv",
-      "rtl/axil_regs.sv",
-      "rtl/vis_in.sv",
-      "rtl/scr_in.sv",
-      "rtl/feeder.sv",
-      "rtl/post.sv",
-      "rtl/drain.sv",
-      "rtl/idg_top.sv",
-      "tb/fakeram7_64x256.sv",
-      "tb/axil_master.sv",
-      "tb/axis_source.sv",
-      "tb/axis_sink.sv",
-      "tb/idg_tb.sv"
+      "tb/idg_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload",
-      "+test=counts +seed=1",
-      "+test=saturate +seed=2",
-      "+test=errors +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=reset_core +seed=5",
-      "+test=reset_axil +seed=6",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2",
-      "+test=nterm +seed=8",
-      "+test=axil_phase +seed=9",
-      "+test=registers +seed=10",
-      "+test=errors_stream +seed=11"
+      "+test=workload +tile_id=5",
+      "+test=random +seed=1 +tile_id=0",
+      "+test=random +seed=2 +tile_id=7",
+      "+test=dense +seed=3 +tile_id=2",
+      "+test=upstream +seed=4 +tile_id=6",
+      "+test=reset +seed=5 +tile_id=3",
+      "+test=reset +seed=6 +tile_id=4 +verilator+rand+reset+2",
+      "+test=extremes +seed=7 +tile_id=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -179,6 +179,27 @@ clock pins are connected to the register tree after clock tree synthesis.
 Clock gates are placed by the ``clock_gate`` wrapper wherever a register group
 has an enable.
 
+The tree is built by OpenROAD's tree builder at both levels, with a BUFx12
+root, BUFx4 to BUFx12 branches and M5 wire estimates. At the top the tree
+builder puts the eight tile clock pins, which all lie on the spine channel,
+on its macro tree, and balances the top's own registers against the tiles'
+inner registers through the insertion delay of the tile's timing view. Three
+steps of our own surround it:
+
+- The SRAM clock pins leave the clock net before the tree is built, because
+  the tree builder would put them on the macro tree with the tiles.
+- ``axil_clk`` is not defined while the tree is built, so that the
+  ``clock_div`` gate is balanced like every other gated branch. With the
+  generated clock defined, the tree builder delayed its branch by about
+  500 ps through a string of twenty delay buffers.
+- After the tree, every SRAM and every register at a stream or AXI4-Lite port
+  that lies more than 20 ps from the mean arrival of those registers is
+  moved. A register on the free branch moves to a nearby leaf whose
+  registers arrive within 20 ps of the mean, and an SRAM, or a late register
+  with no such leaf, gets one to three buffers of its own from the point of
+  its branch that comes nearest the mean. Registers behind a clock gate are
+  not moved.
+
 Scan
 ----
 
@@ -626,3 +647,29 @@ with the 58% starting utilization, and the top's outline followed the tiles.
    * - top outline (um)
      - 360 x 265
      - 327.402 x 248.670
+
+RTL freeze
+==========
+
+The RTL is frozen at the first full pass through routing, at the RTL of
+commit c65a7f1, which this pass routed at both levels unchanged. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and the commit that makes it names that reason.
+
+The die outlines are fixed from this pass's floorplans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``idg_tile``
+     - 66.888
+     - 66.984
+     - 4,480.4
+   * - ``idg_top``
+     - 327.402
+     - 248.670
+     - 81,415.1

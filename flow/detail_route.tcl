@@ -3,9 +3,11 @@ read_checkpoint $::env(LEVEL_DIR)/5_1_grt.odb
 set reports $::env(LEVEL_DIR)/reports
 
 # DETAILED ROUTING
+# A level may stop the router early, and intermediate reports show what is
+# left while it runs.
 read_wire_models
 set route_args [list -or_seed 1 -verbose 1 -output_drc $reports/5_2_route_drc.rpt \
-  -droute_end_iter 64]
+  -droute_end_iter [env_value ROUTE_END_ITERATION 64] -drc_report_iter_step 4]
 detailed_route {*}$route_args
 
 # ANTENNAS

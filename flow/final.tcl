@@ -8,6 +8,17 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# HAND-OFF
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches (small metal added for minimum area) from the wires.
+set physical {}
+foreach pattern [concat $::env(FILL_CELLS) $::env(TAP_CELL)] {
+  lappend physical $pattern
+}
+write_verilog -remove_cells $physical $::env(LEVEL_DIR)/6_final.v
+write_def $::env(LEVEL_DIR)/6_final.def
+write_db $::env(LEVEL_DIR)/6_final.odb
+
 # EXTRACTION
 # The kit has one set of extraction rules, so both corners share the SPEF.
 set ::clock_tree_built 1
@@ -25,15 +36,6 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -format full_clock
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
 report_clock_skew -setup > $reports/6_final_skew.txt
 report_clock_latency > $reports/6_final_latency.txt
-report_design_area > $reports/6_final_area.txt
+report_design_area
 report_stage 6_final
-
-# HAND-OFF
-set physical {}
-foreach pattern [concat $::env(FILL_CELLS) $::env(TAP_CELL)] {
-  lappend physical $pattern
-}
-write_verilog -remove_cells $physical $::env(LEVEL_DIR)/6_final.v
-write_def $::env(LEVEL_DIR)/6_final.def
 write_sdc $::env(LEVEL_DIR)/6_final.sdc
-write_db $::env(LEVEL_DIR)/6_final.odb

@@ -9,8 +9,15 @@ idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
 # MACROS
 # The tile enters as its placed abstract and one timing view a corner. The
 # SRAM views are typical only and serve both corners.
-idg_top_TILE_VIEWS := $(BUILD)/idg_tile/idg_tile.lef $(BUILD)/idg_tile/idg_tile_ss.lib $(BUILD)/idg_tile/idg_tile_ff.lib
-idg_top_DEPENDS := $(idg_top_TILE_VIEWS)
+# The top follows the content of the tile's views, not their dates, so that
+# views written again from an unchanged tile rebuild nothing.
+idg_top_TILE_VIEWS := $(BUILD)/idg_tile/idg_tile.lef $(BUILD)/idg_tile/idg_tile_ss.lib \
+  $(BUILD)/idg_tile/idg_tile_tt.lib $(BUILD)/idg_tile/idg_tile_ff.lib
+idg_top_DEPENDS := $(BUILD)/idg_tile/views.sha256
+
+$(BUILD)/idg_tile/views.sha256: $(idg_top_TILE_VIEWS) FORCE
+	@sha256sum $(idg_top_TILE_VIEWS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 idg_top_SRAM_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_64x256.lef
 idg_top_SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
 idg_top_MACROS := MACRO_LEFS="$(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef" \
@@ -22,7 +29,7 @@ idg_top_MACROS := MACRO_LEFS="$(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.le
 # The tile is a black box from its timing view.
 idg_top_SYNTH := ABC_DELAY_PS=500 DRIVER_CELL=BUFx2_ASAP7_75t_L ABC_LOAD_FF=3.9 \
   MACRO_LIBS_SS="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ss.lib"
-$(BUILD)/idg_top/1_synth.v: $(BUILD)/idg_tile/idg_tile_ss.lib
+$(BUILD)/idg_top/1_synth.v: $(BUILD)/idg_tile/views.sha256
 
 # LAYOUT
 # Chains 0 to 15 belong to the tiles, so the top stitches its own flops
@@ -68,7 +75,10 @@ idg_top_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
 # ROUTING
 # The SRAMs have no layout of their own in the kit, so their cells stay
 # empty in the GDS.
-idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5
+# The first routed top was still at 2,741 router violations after ten
+# iterations and 70 minutes, falling by a few a pass, so the router stops
+# after sixteen and leaves what remains to the report.
+idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_ITERATION=16
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef

@@ -47,3 +47,45 @@ from the clock, not from more repair.
 Next: balance the port registers' branch against the mean, or repair the
 return input's hold with delay cells on the select, before the views are
 taken from this stage. Not checked: routing, the views, the top against them.
+
+tile_cts_2
+----------
+
+The chain ports' hold budget was split again before this run. The launch tile
+now keeps its chain outputs steady for 30 ps after its mean clock arrival
+(output minimum -30 ps) and the capture tile accepts a change 10 ps before
+its own (input minimum -10 ps). The tolerated skew between two tiles stays at
+40 ps. The tree itself was built with the same settings as tile_cts_1.
+
+::
+
+    instances 20799
+    setup_wns_ss 6.5
+    setup_tns_ss 0.0
+    hold_wns_ff 9.9
+    [INFO RSZ-0046] Found 1019 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1596 hold buffers.
+
+The 150 ps of skew read in tile_cts_1 was not skew. It came from
+``report_clock_latency`` with both corners loaded, which gives the minimum at
+FF (109 ps) and the maximum at SS (259 ps). Listed by register group at SS
+alone, every register of the tile is clocked between 224 ps and 259 ps, a
+spread of 35 ps. The clock gates' own clock pins sit earlier, at 112 ps to
+170 ps, which is expected. Sign-off later read 35.9 ps of skew on the routed
+tile (tile_route_1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile_cts_1
+     - tile_cts_2
+   * - WNS at SS (ps)
+     - +7.9
+     - +6.5
+   * - hold at FF after repair (ps)
+     - -14.3
+     - +9.9
+   * - hold buffers
+     - 182
+     - 1,596

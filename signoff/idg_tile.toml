@@ -52,14 +52,6 @@ name = "*"
 input_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_L"
 
-# The top's bench drives the tile, and its SRAMs need their models there.
-[[macro]]
-name = "fakeram_256x128"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/fakeram7_64x256.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

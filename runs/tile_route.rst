@@ -1,0 +1,80 @@
+Tile routing
+============
+
+tile_route_1
+------------
+
+The first routed ``idg_tile`` took the tile from its clock tree (tile_cts_2)
+through global routing with timing repair, detailed routing, fill, extraction
+and the GDS stream, all at eight threads. Global routing used the stock
+adjustment of a quarter of each layer's tracks on M2 to M6 and ended with no
+overflow at 24% usage. The detailed router reached zero violations after four
+guide iterations in about 12 minutes.
+
+::
+
+    [INFO GRT-0018] Total wirelength: 108422 um
+    Total           565147        135872           24.04%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 77819 um.
+    Total number of vias = 189301.
+
+The first sign-off run on it failed routing, DRC and LVS. Its note named the
+cause, which was ours: the final stage extracted parasitics before it wrote
+the database and the DEF, and extraction drops the router's patches (the
+small pieces of metal added for minimum area). The database then held 8,018
+M2 minimum-area violations and 13,495 missing V1 enclosures, and five wires
+of the database were missing from the GDS. The final stage now writes the
+database, the DEF and the netlist first, and the same routed tile passed
+routing, LVS and DRC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - extraction first
+     - database first
+   * - routing
+     - FAIL (13 of 18 items)
+     - PASS
+   * - lvs
+     - FAIL (gds/wires: 5 missing)
+     - PASS
+   * - drc
+     - FAIL (14,376 markers judged)
+     - PASS (the deck on 36 of 49 windows)
+
+The timing views for the top did not change, because both runs extract the
+same routed database: the LEF and the three Liberty files are byte for byte
+equal.
+
+Sign-off figures of tile_route_1 (one corner loaded at a time, extracted
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS
+     - +10.4 ps
+   * - hold slack, func and shift, FF
+     - +2.4 ps
+   * - clock skew
+     - 35.9 ps
+   * - clock latency at SS (mean arrival at the port registers)
+     - 211.5 ps
+   * - port register skew
+     - 19.5 ps
+   * - clock slew
+     - 21.7 ps
+   * - power (workload, TT)
+     - 13.64 mW
+   * - static IR drop
+     - 2.75 mV (0.39%)
+   * - placed cells, utilization
+     - 20,077, 69.7%
+   * - SLVT share of the routed cells (fill included)
+     - 7.7%
+
+Not checked here: the tile inside the top (flat timing) and the chain hops.
