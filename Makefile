@@ -165,9 +165,9 @@ $(1)-check: $(BUILD)/$(1)/$(CHECK_STAGE).odb
 	$$(call run,$(1),check_placed_shift,$$($(1)_LAYOUT_ENV) CHECK_DB=$$< CHECK_SDC=constraints/$(1).shift.sdc,$(OPENROAD) -exit -no_init scripts/check_placed.tcl)
 	@cat $(BUILD)/$(1)/reports/check_floorplan.txt $(BUILD)/$(1)/reports/check_placed_func.txt $(BUILD)/$(1)/reports/check_placed_shift.txt
 
-# Picture of the placed level, with the supply mesh left out.
-$(1)-image: $(BUILD)/$(1)/3_place.odb
-	$$(call run,$(1),image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$$< IMAGE_FILE=$(BUILD)/$(1)/$(1)_place.png IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION),$(OPENROAD) -exit -no_init flow/image.tcl)
+# Picture of the routed level, with the supply mesh left out.
+$(1)-image: $(BUILD)/$(1)/6_final.odb
+	$$(call run,$(1),image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$$< IMAGE_FILE=$(BUILD)/$(1)/$(1).png IMAGE_RESOLUTION=$$($(1)_IMAGE_RESOLUTION),$(OPENROAD) -exit -no_init flow/image.tcl)
 
 $(1)-early: $(BUILD)/$(1)/$(CHECK_STAGE).odb
 	$(SIGNOFF) run signoff/$(1).toml --early $$<

@@ -3,10 +3,12 @@ Runs
 
 Each row is one run of the flow that decided something. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, with ideal clocks
-before the clock tree and placement parasitics. Hold is at FF, before hold repair except in tile_cts_1.
-Nothing has been routed yet, so overflow and DRC counts do not exist. The
-SRAM Liberty is typical only, so every figure that crosses a macro is an
-estimate.
+before the clock tree and placement parasitics up to the tree. Hold is at FF,
+before hold repair up to placement and after it from the clock tree on. Rows
+that reached the GDS give sign-off's figures (one corner at a time, extracted
+parasitics); the others give the flow's own, where both corners share one
+session. DRC is the router's marker count. The SRAM Liberty is typical only,
+so every figure that crosses a macro is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -84,15 +86,75 @@ estimate.
      - n/a
      - n/a
      - 81,415 (die)
+   * - tile_cts_2
+     - tile
+     - clock tree
+     - +6.5
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - 4,480 (die)
+   * - tile_route_1
+     - tile
+     - GDS, sign-off
+     - +10.4
+     - 0
+     - +2.4
+     - 0
+     - 0 (PASS)
+     - 4,480 (die)
+   * - top_cts_1
+     - top
+     - clock tree
+     - -133.9
+     - not kept
+     - -658.1 (two corners)
+     - n/a
+     - n/a
+     - 81,415 (die)
+   * - top_cts_4
+     - top
+     - global route
+     - +0.3
+     - 0
+     - -24.1
+     - 0
+     - stopped at 2,741
+     - 81,415 (die)
+   * - top_cts_5
+     - top
+     - clock tree
+     - +7.4
+     - 0
+     - -170.2 (two corners)
+     - n/a
+     - n/a
+     - 81,415 (die)
+   * - top_route_1
+     - top
+     - GDS, sign-off
+     - -26.2
+     - -401
+     - -36.4
+     - 0
+     - 2,732
+     - 81,415 (die)
 
 Records:
 
 - ``tile_place.rst``: the tile from -402 ps to +22.3 ps.
 - ``top_place.rst``: the top's first placement, the drain fix, the
   tile-view fault and the placement on the tile's post-tree views.
-- ``tile_cts.rst``: the tile's first clock tree.
+- ``tile_cts.rst``: the tile's clock trees and the corrected skew reading.
+- ``tile_route.rst``: the routed tile, the patches that extraction dropped,
+  and its sign-off figures.
+- ``top_cts.rst``: the top's clock trees, from the delayed AXI4-Lite branch
+  to the balanced port registers.
+- ``top_route.rst``: the routed top, its router markers on the rotated row,
+  its sign-off and flat timing figures.
+- ``signoff.csv``: the figures that sign-off compares on its next run.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 
-Pictures: ``idg_tile_place.png`` (placed tile, 66.888 x 66.984 um) and
-``idg_top_place.png`` (placed top, 327.402 x 248.670 um, standard cells too
-small to show at this scale).
+Pictures: ``idg_tile_place.png`` and ``idg_top_place.png`` (placed), and
+``idg_tile.png`` and ``idg_top.png`` (routed, supply mesh left out).

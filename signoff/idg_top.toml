@@ -1,5 +1,7 @@
 include = "signoff/idg_top.limits.toml"
 design = "design.json"
+# About 190,000 cells flat, so every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/idg_top/1_synth.v"
@@ -77,3 +79,26 @@ load_ff = 4
 module = "scr_in"
 text = ["default: state_q <= DATA;"]
 reason = "the reset loads DATA and every transition goes to DATA, FILL or DISCARD, so no input leads to the unused state code"
+
+# RESETS AND STATIC PINS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_n"]
+reason = "rst_n is asserted at any time and released through the two-flop sync_reset into the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+to = ["u_axil_reset.stage_n"]
+reason = "axil_rst_n is asserted at any time and released through the two-flop sync_reset on axil_clk, a gated branch of clk"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_vis_tdata[100]", "s_vis_tdata[101]", "s_vis_tdata[102]", "s_vis_tdata[103]", "s_vis_tdata[104]", "s_vis_tdata[105]", "s_vis_tdata[106]", "s_vis_tdata[107]", "s_vis_tdata[108]", "s_vis_tdata[109]", "s_vis_tdata[110]", "s_vis_tdata[111]", "s_vis_tdata[112]", "s_vis_tdata[113]", "s_vis_tdata[114]", "s_vis_tdata[115]", "s_vis_tdata[116]", "s_vis_tdata[117]", "s_vis_tdata[118]", "s_vis_tdata[119]", "s_vis_tdata[120]", "s_vis_tdata[121]", "s_vis_tdata[122]", "s_vis_tdata[123]", "s_vis_tdata[124]", "s_vis_tdata[125]", "s_vis_tdata[126]", "s_vis_tdata[127]", "s_vis_tdata[80]", "s_vis_tdata[81]", "s_vis_tdata[82]", "s_vis_tdata[83]", "s_vis_tdata[84]", "s_vis_tdata[85]", "s_vis_tdata[86]", "s_vis_tdata[87]", "s_vis_tdata[88]", "s_vis_tdata[89]", "s_vis_tdata[90]", "s_vis_tdata[91]", "s_vis_tdata[92]", "s_vis_tdata[93]", "s_vis_tdata[94]", "s_vis_tdata[95]", "s_vis_tdata[96]", "s_vis_tdata[97]", "s_vis_tdata[98]", "s_vis_tdata[99]"]
+reason = "a visibility beat carries 80 bits and ignores tdata[127:80] (Vouvray-IDG interface, section Visibility stream)"
