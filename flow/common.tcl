@@ -20,6 +20,22 @@ proc env_dict {name} {
   return $result
 }
 
+# The platform's tracks, with M6 moved 4 nm up (offset 20 nm in place of
+# 16 nm). M4 (48 nm pitch, offset 12 nm) and M6 (64 nm pitch) then agree
+# modulo 8 nm, which a tile turned by 180 degrees needs to keep its chain pins
+# on both layers on the top's tracks. With the platform's grid the rotated
+# row's M6 pins sat 24 nm off track and the top's router could not close on
+# them.
+proc make_level_tracks {} {
+  set block [ord::get_db_block]
+  foreach grid [$block getTrackGrids] {
+    odb::dbTrackGrid_destroy $grid
+  }
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.020 -y_pitch 0.064
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) [env_list MACRO_LEFS]] {

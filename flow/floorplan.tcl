@@ -11,7 +11,7 @@ restrict_cells
 source $::env(FLOORPLAN_TCL)
 
 # TRACKS
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+make_level_tracks
 
 # SCAN FLOPS
 source flow/scan.tcl

@@ -66,11 +66,14 @@ idg_top-wires: $(BUILD)/idg_top/3_place.odb
 
 # CLOCK TREE
 # The SRAM clock pins wait outside the tree and then join the register tree
-# beside them.
+# beside them. Leaf clusters stay within 30 um, because post's registers are
+# spread along the spine channel and a leaf net across 120 um of them had
+# 220 ps of clock slew at TT.
 idg_top_CTS_SCRIPTS := flow/top/cts_before.tcl flow/top/cts_after.tcl
 idg_top_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" SETUP_MARGIN=20 HOLD_MARGIN=10 \
-  CTS_DETACH_MASTERS="fakeram*" CTS_PRE_TCL=flow/top/cts_before.tcl CTS_POST_TCL=flow/top/cts_after.tcl
+  CTS_DETACH_MASTERS="fakeram*" CTS_PRE_TCL=flow/top/cts_before.tcl CTS_POST_TCL=flow/top/cts_after.tcl \
+  CTS_ARGS="-sink_clustering_max_diameter 30"
 
 # ROUTING
 # The SRAMs have no layout of their own in the kit, so their cells stay

@@ -21,18 +21,32 @@ set core_width [expr {$site_width * round(sqrt($core_area) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
 
 # MARGINS
-# Pins stand in a margin of four rows. The right and upper margins grow until
-# the die measures an odd multiple of half an M4 and M5 pitch (24 nm), so that
-# a tile turned by 180 degrees keeps its M4 and M5 pins on the same tracks as
-# an upright one.
+# Pins stand in a margin of four rows. The right margin grows until the die
+# width is an odd multiple of half the M5 pitch (24 nm), and the upper margin
+# until the height is twice the track offset modulo the pitch on both M4
+# (48 nm, offset 12 nm) and M6 (64 nm, offset 20 nm), so that a tile turned by
+# 180 degrees keeps its pins on the same tracks as an upright one.
 set margin [expr {4 * $row_height}]
-proc rotation_margin {margin core pitch} {
-  set size [expr {2 * $margin + $core}]
-  return [expr {$margin + (($pitch / 2 - $size) % $pitch + $pitch) % $pitch}]
+proc rotation_margin {margin core rules} {
+  set extra 0
+  while 1 {
+    set size [expr {2 * $margin + $core + $extra}]
+    set fits 1
+    foreach {pitch offset} $rules {
+      if {$size % $pitch != (2 * $offset) % $pitch} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      return [expr {$margin + $extra}]
+    }
+    incr extra
+  }
 }
-set pitch [expr {round(0.048 * $dbu)}]
-set right_margin [rotation_margin $margin $core_width $pitch]
-set top_margin [rotation_margin $margin $core_height $pitch]
+set nm [expr {$dbu / 1000}]
+set right_margin [rotation_margin $margin $core_width [list [expr {48 * $nm}] [expr {12 * $nm}]]]
+set top_margin [rotation_margin $margin $core_height \
+  [list [expr {48 * $nm}] [expr {12 * $nm}] [expr {64 * $nm}] [expr {20 * $nm}]]]
 
 set die_width [expr {$margin + $core_width + $right_margin}]
 set die_height [expr {$margin + $core_height + $top_margin}]

@@ -37,3 +37,16 @@ foreach pattern [env_list CTS_DETACH_MASTERS] {
   }
 }
 
+# TIE CELLS
+# Synthesis leaves one tie-low cell for the whole top, and its 203 loads
+# spread across the die gave the net about 10 ns of slew. Each load gets a
+# tie cell of its own beside it.
+foreach tie [list $::env(TIELO_CELL) $::env(TIEHI_CELL)] {
+  lassign $tie cell port
+  foreach lib [get_libs *] {
+    if {[llength [get_lib_cells -quiet [get_name $lib]/$cell]]} {
+      repair_tie_fanout -separation 1 [get_name $lib]/$cell/$port
+      break
+    }
+  }
+}

@@ -99,21 +99,13 @@ set height [expr {2 * $core_margin + $sram_height + $logic_strip + 2 * $tile_hei
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+make_level_tracks
 
 # TILES
 # Row 1 runs west to east in R0. Row 2 is rotated, so its own north edge with
-# the clock pins faces the spine and its chains run east to west. A mirrored
-# row cannot keep chain pins on both M4 and M6 on track (their tracks differ
-# by 8 nm modulo 16 nm), so row 2 keeps the layer that carries more of them.
-set horizontal_pins [dict create]
-foreach mterm [$tile_master getMTerms] {
-  if {[$mterm getSigType] in {POWER GROUND}} continue
-  set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
-  dict incr horizontal_pins $layer
-}
-set row2_layer [expr {[dict get $horizontal_pins M4] >= [dict get $horizontal_pins M6] ? "M4" : "M6"}]
-
+# the clock pins faces the spine and its chains run east to west. Both rows
+# keep their M4 and M6 chain pins on track, because both levels share the
+# shifted M6 grid of make_level_tracks.
 set row1_y [expr {$core_margin + $sram_height + $logic_strip}]
 set x [expr {$core_margin + $west_column}]
 for {set column 0} {$column < 4} {incr column} {
@@ -128,7 +120,7 @@ set row2_y [expr {$row1_y + $tile_height + $spine_channel}]
 set x [expr {$core_margin + $west_column}]
 for {set column 0} {$column < 4} {incr column} {
   set inst [$block findInst u_tile[expr {7 - $column}]]
-  set origin [aligned_origin $inst R180 $x $row2_y [list $row2_layer M5]]
+  set origin [aligned_origin $inst R180 $x $row2_y {M4 M6 M5}]
   place_macro -macro_name [$inst getName] -location $origin -orientation R180 -exact
   set row2_y [lindex $origin 1]
   set x [expr {[lindex $origin 0] + $tile_width + $row_channel}]
