@@ -167,6 +167,8 @@ Two faults were found after the review, by building the design:
   keeps the last visibilities of two groups at least 16 cycles apart. Covered
   by the counts run.
 - A row turned by 180 degrees cannot keep both its M4 and its M6 chain pins
-  on the top's tracks, because the two layers' track offsets differ by 8 nm
-  modulo 16 nm. Row 2 keeps M4 on track, and its M6 pins sit 8 nm off. This
-  stays open until routing shows whether the router reaches them cleanly.
+  on the top's tracks with the platform's grid, because the two layers' track
+  offsets differ by 4 nm modulo 8 nm. Row 2 kept M4 on track, and its M6
+  pins sat 24 nm off the M6 tracks. The first routed top left 2,732 router
+  markers on those abutments. M6 now runs on a grid 4 nm higher at both
+  levels, and the second routed top had none there.

@@ -249,8 +249,10 @@ Channels
 
 - Tiles in a row abut across 2 um channels, so a chain hop inside a row is a
   straight wire of a few microns.
-- The two rows are 8 um apart. This channel carries the clock spine, the
-  registered reset copy of each tile and the scan and strap connections.
+- The two rows are 8 um apart at least. This channel carries the clock
+  spine, the registered reset copy of each tile and the scan and strap
+  connections. Row 2 rises to the next origin that keeps its M4 and M6 chain
+  pins on track, which leaves 10.78 um.
 - The U-turn column at the east end is 10 um wide. The U-turn wire from
   ``u_tile3`` to ``u_tile4`` is ``158 - 2y`` um long for a chain pin ``y`` um
   above the tile's own south edge, plus the width of the column. We budget
@@ -349,6 +351,13 @@ Routing layers
      - M1 to M7. Stream buses cross the band on M5 and M7, the return bus on
        M6
      - M8 and M9 mesh, M7 vias, M5 and M6 straps
+
+Both levels use the platform's tracks except on M6, which runs at an offset of
+20 nm in place of 16 nm on its 64 nm pitch. M4 (12 nm on 48 nm) and M6 then
+agree modulo 8 nm, which a tile turned by 180 degrees needs to keep its chain
+pins on both layers on the top's tracks. The tile's height meets the turn on
+both layers: it equals twice the offset modulo the pitch, 24 nm modulo 48 nm
+and 40 nm modulo 64 nm.
 
 Power plan
 ==========
@@ -644,9 +653,9 @@ with the 58% starting utilization, and the top's outline followed the tiles.
    * - tile outline (um)
      - 75.06 x 75.06
      - 66.888 x 66.984
-   * - top outline (um)
+   * - top outline (um), from top_route_2 on
      - 360 x 265
-     - 327.402 x 248.670
+     - 327.402 x 250.830
 
 RTL freeze
 ==========
@@ -656,7 +665,9 @@ commit c65a7f1, which this pass routed at both levels unchanged. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and the commit that makes it names that reason.
 
-The die outlines are fixed from this pass's floorplans:
+The die outlines are fixed from this pass's floorplans. The top's height
+includes the 2.16 um that row 2 rose when M6 moved to its shifted grid, so
+that the rotated row's chain pins stay on track (see Routing layers):
 
 .. list-table::
    :header-rows: 1
@@ -671,5 +682,5 @@ The die outlines are fixed from this pass's floorplans:
      - 4,480.4
    * - ``idg_top``
      - 327.402
-     - 248.670
-     - 81,415.1
+     - 250.830
+     - 82,122.2

@@ -140,6 +140,24 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 2,732
      - 81,415 (die)
+   * - tile_route_2
+     - tile
+     - GDS, sign-off
+     - +12.3
+     - 0
+     - -0.98
+     - 0
+     - 0
+     - 4,480 (die)
+   * - top_route_2
+     - top
+     - GDS, sign-off
+     - -20.0
+     - -118
+     - -23.2
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 
@@ -148,11 +166,12 @@ Records:
   tile-view fault and the placement on the tile's post-tree views.
 - ``tile_cts.rst``: the tile's clock trees and the corrected skew reading.
 - ``tile_route.rst``: the routed tile, the patches that extraction dropped,
-  and its sign-off figures.
+  its sign-off figures, and the tile again on the shifted M6 grid.
 - ``top_cts.rst``: the top's clock trees, from the delayed AXI4-Lite branch
   to the balanced port registers.
 - ``top_route.rst``: the routed top, its router markers on the rotated row,
-  its sign-off and flat timing figures.
+  the shifted M6 grid that removed them, and both runs' sign-off and flat
+  timing figures.
 - ``signoff.csv``: the figures that sign-off compares on its next run.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 

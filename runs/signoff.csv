@@ -1,13 +1,27 @@
 name,figure,value
-idg_tile,cell_area_um2,2901.14
+idg_tile,cell_area_um2,2896.24
 idg_tile,core_area_um2,4192.04
 idg_tile,die_area_um2,4480.43
 idg_tile,excepted_endpoints,0
 idg_tile,exceptions,1
-idg_tile,hold_slack_ns,0.002384
+idg_tile,hold_slack_ns,-0.000984
 idg_tile,period_ns,0.889
-idg_tile,power_mw,16.1081
-idg_tile,setup_slack_ns,0.010396
+idg_tile,power_mw,16.0877
+idg_tile,setup_slack_ns,0.012316
 idg_tile,synth_cells,17346
 idg_tile,timed_endpoints,12581
-idg_tile,wire_length_um,77819.3
+idg_tile,wire_length_um,77823.1
+idg_top,bench_subgrid_cycles,16384
+idg_top,cell_area_um2,3462.81
+idg_top,core_area_um2,79642.9
+idg_top,die_area_um2,82122.2
+idg_top,excepted_endpoints,8
+idg_top,exceptions,9
+idg_top,hold_slack_ns,-0.024447
+idg_top,max_delays_ns,0.889
+idg_top,period_ns,0.889
+idg_top,power_mw,68.1669
+idg_top,setup_slack_ns,-0.019999
+idg_top,synth_cells,18746
+idg_top,timed_endpoints,19890
+idg_top,wire_length_um,291232

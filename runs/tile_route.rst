@@ -78,3 +78,45 @@ parasitics):
      - 7.7%
 
 Not checked here: the tile inside the top (flat timing) and the chain hops.
+
+tile_route_2
+------------
+
+The tile was built again from its floorplan with M6 on the shifted grid
+(offset 20 nm), which moved its M6 chain pins by 4 nm. Its outline, cell
+count and tree stayed as they were. The router again finished with no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile_route_1
+     - tile_route_2
+   * - setup slack, SS (ps)
+     - +10.4
+     - +12.3
+   * - hold slack, FF (ps)
+     - +2.4
+     - -0.98 (one endpoint)
+   * - router violations
+     - 0
+     - 0
+   * - wire length (um)
+     - 77,819
+     - 77,823
+   * - clock skew (ps)
+     - 35.9
+     - 39.0
+   * - static IR drop
+     - 0.39%
+     - 0.46%
+   * - power (mW, tile bench from tile_route_2 on)
+     - 13.64
+     - 16.09
+
+The hold miss is ``ret_in_re[38]`` into ``ret_out_re[38]``. Hold is repaired
+at global routing with 5 ps of margin, and the routed wire on this path took
+more than that. The flow's own final report read -2.9 ps on it. The next
+pass repairs hold on the routed tile by ECO; rebuilding the tile now would
+change its views and send the top back to synthesis.

@@ -117,3 +117,89 @@ The skew runs over every register and SRAM clock pin, tiles included. The
 top's own registers are spread by the tree builder, which balances them
 against the tiles' inner registers only as a group, so the 100 ps target is
 far off. Not checked: antennas (the kit has no rules).
+
+top_route_2
+-----------
+
+The top was built again from synthesis on tile_route_2, with M6 on the
+shifted grid at both levels (row 2 rose by 2.16 um to the next origin that
+keeps its M4 and M6 chain pins on track, and the die grew to 327.402 x
+250.830 um), one tie cell for each of the 203 loads of the former single
+tie-low cell, and leaf clusters of 30 um at most. check-chain-pins then found
+every one of the 3,248 tile pins on a top track. The router converged in six
+iterations and 27 minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 6493.
+    [INFO DRT-0199]   Number of violations = 467.
+    [INFO DRT-0199]   Number of violations = 262.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top_route_1
+     - top_route_2
+   * - routing
+     - FAIL, 2,732 router markers
+     - PASS
+   * - lvs
+     - FAIL, one short through VDD
+     - PASS
+   * - electrical
+     - FAIL, 9.8 ns on the tie net
+     - PASS
+   * - setup, func, SS
+     - -26.2 ps, 50 endpoints
+     - -20.0 ps, 16 endpoints
+   * - hold, worst of both modes, FF
+     - -36.9 ps, 572 endpoints
+     - -23.2 ps, 140 endpoints
+   * - port registers from their mean
+     - 63.3 ps at SS (FAIL)
+     - PASS
+   * - clock slew at TT
+     - 219.7 ps, 115 pins
+     - 203.1 ps, 105 pins
+
+Flat timing on top_route_2 and tile_route_2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - skew (ps)
+     - tile insertion (ps)
+   * - func, SS
+     - -21.7
+     - -20.2
+     - 136.5
+     - 236.3 to 249.0
+   * - func, FF
+     - +180.5
+     - -18.3
+     - 114.7
+     - 140.8 to 148.1
+   * - shift, SS
+     - +318.8
+     - -20.2
+     - 136.5
+     - 236.3 to 249.0
+   * - shift, FF
+     - +536.1
+     - -18.3
+     - 114.7
+     - 140.8 to 148.1
+
+The remaining setup misses lie inside ``post``, and the hold misses on scan
+hops inside ``post`` and on the AXI4-Lite write data, which the flow's hold
+repair, run with SS and FF in one session, did not reach. The 105 ``post``
+clock pins with 203 ps of slew at TT hang on leaves that the 30 um cluster
+limit did not shorten. Not checked: antennas (the kit has no rules).

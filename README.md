@@ -4,43 +4,46 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 ![Routed idg_top](runs/idg_top.png)
 
-The design is **not signed off**. Both levels have been through every stage once: scan, clock trees, routing, fill, extraction, GDS, their views and a whole sign-off run. `idg_tile` passes sign-off (SIGNOFF PASS). `idg_top` is routed but fails sign-off on routing, timing and clocking, listed below and in `signoff/pending`. The RTL is frozen (doc/plan.rst, section RTL freeze).
+The design is **not signed off**. Both levels have been through every stage once: scan, clock trees, routing, fill, extraction, GDS, their views and a whole sign-off run. Both route with no violation and pass routing, LVS and DRC. `idg_tile` misses hold by 0.98 ps on one endpoint, and `idg_top` misses setup by 20 ps and hold by 23 ps on a few hundred endpoints and has one set of slow clock pins, all listed below and in `signoff/pending`. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
-Figures come from the flow of commit 9b94a82 and the runs named in `runs/README.rst`: tile_route_1 and top_route_1, read by `signoff` (one corner at a time, extracted parasitics) and by the flat timing run across all eight tiles. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at FF. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
+Figures come from the flow of commit 78613eb and the runs named in `runs/README.rst`: tile_route_2 and top_route_2, read by `signoff` (one corner at a time, extracted parasitics) and by the flat timing run across all eight tiles. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at FF. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
 
 | Target | Specification | Measured | Run or check |
 | --- | --- | --- | --- |
-| Core clock, tile | 889 ps | setup +10.4 ps, hold +2.4 ps, both modes | tile_route_1, signoff |
-| Core clock, top | 889 ps | setup -26.2 ps (50 endpoints), hold -36.4 ps at FF (512 endpoints, inputs into SRAMs) | top_route_1, signoff |
-| Flat timing, eight tiles and top | no violation | func SS setup -28.0 ps, func FF hold -30.8 ps | top_route_1, flat-timing |
-| Stream ports | 355 ps in and out | in the SDC; port registers up to 63 ps from their mean (44.5 ps allowed) | top_route_1, signoff clocks |
-| AXI4-Lite | 562.5 MHz, 890 ps | in the SDC, met | top_route_1 |
-| Skew across tiles and top | 100 ps | 244.7 ps at SS, 186.8 ps at FF; inside a tile 35.9 ps | flat-timing, tile signoff |
-| Tile insertion delay | 350 ps | 236 to 247 ps at SS | flat-timing |
-| SLVT share | at most 32% | tile 7.4%, top 5.2% of standard cells (fill and taps left out) | check-slvt |
-| Chain pin offsets | within one track | 0 nm in row 1; 24 nm off on row 2's M6 pins | check-chain-pins |
+| Core clock, tile | 889 ps | setup +12.3 ps; hold -0.98 ps at FF on one endpoint | tile_route_2, signoff |
+| Core clock, top | 889 ps | setup -20.0 ps (16 endpoints, inside `post`); hold -23.2 ps at FF (140 endpoints) | top_route_2, signoff |
+| Flat timing, eight tiles and top | no violation | func SS setup -21.7 ps; hold -20.2 ps | top_route_2, flat-timing |
+| Stream ports | 355 ps in and out | in the SDC; port registers within sign-off's 44.5 ps of their mean | top_route_2, signoff clocks |
+| AXI4-Lite | 562.5 MHz, 890 ps | in the SDC, met for setup | top_route_2 |
+| Skew across tiles and top | 100 ps | 136.5 ps at SS, 114.7 ps at FF; inside a tile 39.0 ps | flat-timing, tile signoff |
+| Tile insertion delay | 350 ps | 236 to 249 ps at SS | flat-timing |
+| Clock slew | 60 ps at TT | tile met; top 203 ps on 105 `post` clock pins | signoff clocks |
+| SLVT share | at most 32% | tile 7.4%, top 4.6% of standard cells (fill and taps left out) | check-slvt |
+| Chain pin offsets | within one track | every one of 3,248 tile pins on a top track, partners within one track | check-chain-pins |
 | Tile starting utilization | 58% | 57.91% | check_floorplan |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.39% (2.7 mV), top 1.49% (10.4 mV) | signoff ir |
-| Power | | tile 16.11 mW on its own bench; top 197.3 mW, of which 193.3 mW in the tiles and SRAMs | signoff power |
+| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.46% (3.2 mV), top 0.74% (5.2 mV) | signoff ir |
+| Power | | tile 16.09 mW on its own bench; top POWER_TOP | signoff power |
 | Throughput | 16,384 cycles a pass | 16,384 | bench, workload run |
-| Cells | about 216,000 | 157,514 synthesized; 187,361 in the flat netlist | synthesis, flat-timing |
-| Router violations | none | tile 0; top 2,732 | tile_route_1, top_route_1 |
+| Cells | about 216,000 | 157,514 synthesized; 185,866 in the flat netlist | synthesis, flat-timing |
+| Router violations | none | 0 at both levels | tile_route_2, top_route_2 |
+| DRC | none | PASS at both levels (on the deck's sample of windows) | signoff drc |
 | Coverage | 90% of lines and branches | top 100% lines, 99.65% branches; tile 100% | signoff coverage, in CI |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL | signoff |
+| Die outline | fixed at RTL freeze | tile 66.888 x 66.984 um, top 327.402 x 250.830 um | floorplan |
+| Sign-off | SIGNOFF PASS at both levels | tile FAIL (slack), top FAIL | signoff |
 
 The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,346 cells, and one lane to 9,085, so `LANES` stays at 2, which is also the only choice that meets the throughput. The design is not padded to the estimate.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, `idg_tile` at SIGNOFF PASS, coverage in CI, and the project's own checks listed below.
+Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, clean routing at both levels, coverage in CI, and the project's own checks listed below.
 
 Open, each with its figure in `signoff/pending` or above:
-- the top's detailed routing: 2,732 router markers on the rotated row's chain abutments, because its M6 chain pins sit 24 nm off the top's M6 tracks (a shifted M6 grid at both levels is the planned fix);
-- the top's hold at FF into the SRAM data pins (-36.4 ps), left by hold repair in the flow's two-corner session, where `axil_clk` mixes the corners;
-- the top's setup (-26.2 ps inside `post`), its port registers (63 ps from their mean at SS), one `post` leaf with 220 ps of clock slew at TT, and a tie-low net with 203 loads;
-- skew across tiles and top (244.7 ps against 100 ps): the tree builder balances the top's registers against the tiles only as a group;
+- the tile's hold, 0.98 ps short on one endpoint at FF, which a hold ECO on the routed tile is to mend;
+- the top's setup (-20.0 ps inside `post`) and hold (-23.2 ps on scan hops in `post` and the AXI4-Lite write data), which the flow's hold repair, run with SS and FF in one session, does not reach;
+- 105 `post` clock pins with 203 ps of clock slew at TT;
+- skew across tiles and top (136.5 ps against 100 ps): the tree builder balances the top's registers against the tiles only as a group;
 - three mutant survivors at the top that change no port in any cycle (`runs/mutant_base.rst`).
 
 ## Building and testing
