@@ -20,7 +20,7 @@ idg_top,exceptions,9
 idg_top,hold_slack_ns,-0.024447
 idg_top,max_delays_ns,0.889
 idg_top,period_ns,0.889
-idg_top,power_mw,68.1669
+idg_top,power_mw,196.868
 idg_top,setup_slack_ns,-0.019999
 idg_top,synth_cells,18746
 idg_top,timed_endpoints,19890

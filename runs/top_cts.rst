@@ -79,3 +79,12 @@ change had setup +7.4 ps. This tree was routed as top_route_1.
 Not yet done: the port registers' spread has not been read by sign-off on a
 routed top, and hold is still repaired in the two-corner session, which
 over-repairs ``axil_clk``.
+
+top_cts_6
+---------
+
+The tree of top_route_2 was built like top_cts_5 on the floorplan with the
+shifted M6 grid, after one tie cell a load had replaced the single tie-low
+cell, and with leaf clusters of 30 um at most. Setup after the tree was
++4.7 ps. Sign-off later found every port register within 44.5 ps of the mean
+at every corner, and 105 ``post`` clock pins still at 203 ps of slew at TT.

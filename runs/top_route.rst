@@ -166,6 +166,15 @@ iterations and 27 minutes:
    * - clock slew at TT
      - 219.7 ps, 115 pins
      - 203.1 ps, 105 pins
+   * - drc
+     - FAIL, 108 markers at the same abutments
+     - PASS (172 of 858 windows)
+   * - static IR drop
+     - 1.49%
+     - 0.74%
+   * - power
+     - 197.3 mW
+     - 196.9 mW
 
 Flat timing on top_route_2 and tile_route_2:
 

@@ -24,7 +24,7 @@ Figures come from the flow of commit 78613eb and the runs named in `runs/README.
 | Chain pin offsets | within one track | every one of 3,248 tile pins on a top track, partners within one track | check-chain-pins |
 | Tile starting utilization | 58% | 57.91% | check_floorplan |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.46% (3.2 mV), top 0.74% (5.2 mV) | signoff ir |
-| Power | | tile 16.09 mW on its own bench; top POWER_TOP | signoff power |
+| Power | | tile 16.09 mW on its own bench; top 196.9 mW, of which 193.2 mW in the tiles (each at its own run) and the SRAMs | signoff power |
 | Throughput | 16,384 cycles a pass | 16,384 | bench, workload run |
 | Cells | about 216,000 | 157,514 synthesized; 185,866 in the flat netlist | synthesis, flat-timing |
 | Router violations | none | 0 at both levels | tile_route_2, top_route_2 |
