@@ -13,7 +13,7 @@ Figures come from the flow of commit 78613eb and the runs named in `runs/README.
 | Target | Specification | Measured | Run or check |
 | --- | --- | --- | --- |
 | Core clock, tile | 889 ps | setup +12.3 ps; hold -0.98 ps at FF on one endpoint | tile_route_2, signoff |
-| Core clock, top | 889 ps | setup -20.0 ps (16 endpoints, inside `post`); hold -23.2 ps at FF (140 endpoints) | top_route_2, signoff |
+| Core clock, top | 889 ps | setup -20.0 ps (16 endpoints, inside `post`); hold -23.2 ps at FF (140 endpoints), -24.4 ps at SS in shift | top_route_2, signoff |
 | Flat timing, eight tiles and top | no violation | func SS setup -21.7 ps; hold -20.2 ps | top_route_2, flat-timing |
 | Stream ports | 355 ps in and out | in the SDC; port registers within sign-off's 44.5 ps of their mean | top_route_2, signoff clocks |
 | AXI4-Lite | 562.5 MHz, 890 ps | in the SDC, met for setup | top_route_2 |
@@ -41,7 +41,7 @@ Closed: the specification (`doc/`), the bit-exact reference model (`model/`), th
 
 Open, each with its figure in `signoff/pending` or above:
 - the tile's hold, 0.98 ps short on one endpoint at FF, which a hold ECO on the routed tile is to mend;
-- the top's setup (-20.0 ps inside `post`) and hold (-23.2 ps on scan hops in `post` and the AXI4-Lite write data), which the flow's hold repair, run with SS and FF in one session, does not reach;
+- the top's setup (-20.0 ps inside `post`) and hold (-24.4 ps worst, on scan hops in `post` and the AXI4-Lite write data), which the flow's hold repair, run with SS and FF in one session, does not reach;
 - 105 `post` clock pins with 203 ps of clock slew at TT;
 - skew across tiles and top (136.5 ps against 100 ps): the tree builder balances the top's registers against the tiles only as a group;
 - three mutant survivors at the top that change no port in any cycle (`runs/mutant_base.rst`).
