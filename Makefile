@@ -80,6 +80,18 @@ fi; \
 echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/logs/times.txt
 endef
 
+# SCENE REPAIR
+# $(call repair,LEVEL,STAGE,DATABASE,PARASITICS,SETTINGS) repairs the database
+# in place, one session for each corner and mode that sign-off times. The
+# fast scenes come first, and the slow functional one last, since only it sees
+# the setup that their hold buffers may cost.
+REPAIR_SCENES := ff:func:hold ff:shift:hold tt:func:hold tt:shift:hold ss:shift:hold ss:func:setup+hold
+
+define repair
+$(foreach scene,$(REPAIR_SCENES),
+	$$(call run,$(1),$(2)_$(subst +,_,$(subst :,_,$(scene))),$(5) REPAIR_DB=$(3) REPAIR_SCENE=$(scene) REPAIR_PARASITICS=$(4) REPAIR_LABEL=$(2)_$(subst +,_,$(subst :,_,$(scene))),$(OPENROAD) -exit -no_init flow/repair.tcl))
+endef
+
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
 # change. Stages depend on stamps, never on the sources' dates, because a new
@@ -97,14 +109,16 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_SYNTH_ENV = $$($(1)_SYNTH) RTL_FILES="$$($(1)_RTL)"
 $(1)_LAYOUT_ENV = $$($(1)_LAYOUT) SDC_FILE=$$($(1)_SDC)
 $(1)_STAMP_SETTINGS = $(PLATFORM_SETTINGS) $$($(1)_LAYOUT_ENV)
+$(1)_MODE_SDCS = constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $$(eval $$(call stamp,$(BUILD)/$(1)/1_synth.stamp,flow/synth.tcl $$($(1)_RTL),$$($(1)_SYNTH_ENV) $(PLATFORM_SETTINGS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/2_floorplan.stamp,flow/common.tcl flow/floorplan.tcl flow/scan.tcl $$($(1)_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_FLOORPLAN)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_1_place_gp.stamp,flow/common.tcl flow/global_place.tcl flow/scan.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_GLOBAL_PLACE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_PLACE)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl $$($(1)_SDC) $$($(1)_CTS_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/5_1_grt.stamp,flow/common.tcl flow/global_route.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl flow/repair.tcl $$($(1)_MODE_SDCS) $$($(1)_CTS_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/5_1_grt.stamp,flow/common.tcl flow/global_route.tcl flow/repair.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_2_route.stamp,flow/common.tcl flow/detail_route.tcl,$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/5_3_eco.stamp,flow/common.tcl flow/repair.tcl flow/eco_route.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE) $$($(1)_ECO) $(REPAIR_SCENES)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/6_final.stamp,flow/common.tcl flow/final.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $(FILL_CELLS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/gds.stamp,flow/gds.py,$(CELL_GDS) $$($(1)_GDS_FILES) $(KLAYOUT_TECH)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE) $$($(1)_VIEW)))
@@ -123,14 +137,24 @@ $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_1_place_gp.odb $(BUILD)/$(1)/3_place.
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/4_cts.stamp
 	$$(call run,$(1),4_cts,$$($(1)_LAYOUT_ENV) $$($(1)_CTS),$(OPENROAD) -exit -no_init flow/cts.tcl)
+	$(call repair,$(1),4_cts,$(BUILD)/$(1)/4_cts.odb,placement,$$($(1)_LAYOUT_ENV) $$($(1)_CTS))
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/5_1_grt.stamp
 	$$(call run,$(1),5_1_grt,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/global_route.tcl)
+	$(call repair,$(1),5_1_grt,$(BUILD)/$(1)/5_1_grt.odb,global_routing,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE))
 
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_2_route.stamp
 	$$(call run,$(1),5_2_route,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/detail_route.tcl)
 
-$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/6_final.stamp
+# ECO
+# The routed database is timed with its own extracted wires, one corner and
+# mode a session, and what is left is repaired and routed again.
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_3_eco.stamp
+	cp $$< $$@
+	$(call repair,$(1),5_3_eco,$$@,extracted,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO))
+	$$(call run,$(1),5_3_eco_route,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/eco_route.tcl)
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/6_final.stamp
 	$$(call run,$(1),6_final,$$($(1)_LAYOUT_ENV) FILL_CELLS="$(FILL_CELLS)",$(OPENROAD) -exit -no_init flow/final.tcl)
 
 # The technology file names its LEFs relative to the DEF's folder, or the
@@ -145,7 +169,7 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUI
 	$$(call run,$(1),views_tt,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_CORNER=tt,$(OPENROAD) -exit -no_init flow/views.tcl)
 	$$(call run,$(1),views_ff,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_CORNER=ff,$(OPENROAD) -exit -no_init flow/views.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place-gp $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-check $(1)-image $(1)-early clean-$(1)
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place-gp: $(BUILD)/$(1)/3_1_place_gp.odb
@@ -153,6 +177,7 @@ $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb
 $(1)-gds: $(BUILD)/$(1)/6_final.gds
 $(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_ss.lib $(BUILD)/$(1)/$(1)_tt.lib $(BUILD)/$(1)/$(1)_ff.lib

@@ -32,10 +32,10 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
-# TIMING REPAIR
+# SETUP REPAIR
+# Hold is repaired afterwards in one session for each corner and mode.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_checkpoint $::env(LEVEL_DIR)/5_2_route.odb
+read_checkpoint $::env(LEVEL_DIR)/5_3_eco.odb
 set reports $::env(LEVEL_DIR)/reports
 set name $::env(LEVEL)
 

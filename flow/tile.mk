@@ -40,6 +40,11 @@ idg_tile_VIEW_SDC := constraints/idg_tile.func.sdc
 # ROUTING
 # The stock adjustment of a quarter of each layer's tracks.
 idg_tile_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5
+
+# ECO
+# The routed database keeps a few picoseconds for the wires that the repair
+# lays again.
+idg_tile_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3
 idg_tile_GDS_FILES :=
 idg_tile_GDS_EMPTY :=
 idg_tile_MACRO_LEF_FILES :=

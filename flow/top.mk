@@ -82,6 +82,11 @@ idg_top_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
 # iterations and 70 minutes, falling by a few a pass, so the router stops
 # after sixteen and leaves what remains to the report.
 idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_ITERATION=16
+
+# ECO
+# The routed database keeps a few picoseconds for the wires that the repair
+# lays again.
+idg_top_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef

@@ -1,0 +1,37 @@
+source flow/common.tcl
+read_checkpoint $::env(LEVEL_DIR)/5_3_eco.odb
+set reports $::env(LEVEL_DIR)/reports
+
+# WIRES
+# The router cannot add nets to a routed block: with the old wires in place it
+# laid every net again over them. Every signal wire goes, and the router lays
+# the block again along the guides, which the repair sessions updated for the
+# nets that they changed.
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "nets without guides: [lrange $unguided 0 19]"
+}
+
+# DETAILED ROUTING
+read_wire_models
+set route_args [list -or_seed 1 -verbose 1 -output_drc $reports/5_3_eco_drc.rpt \
+  -droute_end_iter [env_value ROUTE_END_ITERATION 64] -drc_report_iter_step 4]
+detailed_route {*}$route_args
+
+# ANTENNAS
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -iterations 1
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/5_3_antennas.txt
+
+write_db $::env(LEVEL_DIR)/5_3_eco.odb
