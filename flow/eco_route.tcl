@@ -4,11 +4,25 @@ set reports $::env(LEVEL_DIR)/reports
 
 # WIRES
 # The router cannot add nets to a routed block: with the old wires in place it
-# laid every net again over them. Every signal wire goes, and the router lays
-# the block again along the guides, which the repair sessions updated for the
-# nets that they changed.
+# laid every net again over them. Where the repair sessions changed a net,
+# every signal wire goes, and the router lays the block again along the
+# guides, which those sessions updated for the nets that they changed.
+set block [ord::get_db_block]
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open_nets [$net getName]
+  }
+}
+puts "eco: [llength $open_nets] nets to lay again"
+if {![llength $open_nets]} {
+  write_db $::env(LEVEL_DIR)/5_3_eco.odb
+  exit
+}
+
 set unguided {}
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
