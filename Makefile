@@ -224,7 +224,7 @@ ci-tile: idg_tile-check
 signoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	$(MAKE) signoff-run
 
-OWN_CHECKS ?= flat-timing check-slvt check-chain-pins check-scan-tile check-scan-top check-reset-x check-faults
+OWN_CHECKS ?= flat-timing check-floorplan check-slvt check-chain-pins check-scan-tile check-scan-top check-reset-x check-faults handoff-files handoff-faults
 
 signoff-run:
 	@status=0; \
@@ -282,8 +282,12 @@ CHECK_TOP_DB ?= $(BUILD)/idg_top/6_final.odb
 CHECK_TOOLS := OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR)
 CHECK_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 1
 
-.PHONY: check-own check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-faults
-check-own: check-reset-x check-slvt check-chain-pins check-scan
+.PHONY: check-own check-floorplan check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-faults
+check-own: check-floorplan check-reset-x check-slvt check-chain-pins check-scan
+
+# Starting utilization, pin sides and the south-edge order, and the placed
+# gates in each mode, on the placed databases of the same build.
+check-floorplan: $(foreach level,$(LEVELS),$(level)-check)
 
 check-scan: check-scan-tile check-scan-top
 
@@ -346,3 +350,5 @@ check-faults:
 .PHONY: flat-timing
 flat-timing:
 	BUILD=$(BUILD) scripts/flat_timing.sh
+
+include flow/handoff.mk

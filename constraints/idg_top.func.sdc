@@ -5,8 +5,10 @@ create_clock -name clk -period 889 [get_ports clk]
 # every second core edge. The gate is found by its cell type so that the query
 # survives flattening. While the tree is built the gate stays an ordinary
 # gated branch of clk, because the tree builder balances a generated clock's
-# branch on its own and delayed it by about 500 ps.
-set axil_timed [expr {!([info exists ::clock_tree_building] && $::clock_tree_building)}]
+# branch on its own and delayed it by about 500 ps. A timing view keeps arcs
+# only from clocks on ports, so there the AXI4-Lite ports are timed on clk.
+set axil_timed [expr {!([info exists ::clock_tree_building] && $::clock_tree_building) &&
+  !([info exists ::timing_model] && $::timing_model)}]
 if {$axil_timed} {
   set axil_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *u_clock_div*"]
   create_generated_clock -name axil_clk -source [get_ports clk] -edges {1 2 5} \
@@ -35,7 +37,11 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without driving cells, because the timing model
+# would count their delay into every arc.
+if {!([info exists ::timing_model] && $::timing_model)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -2,112 +2,446 @@
 Vouvray-IDG integration notes
 =============================
 
-Vouvray-IDG is delivered as one hard macro, ``idg_top``, for the imaging
-processor, which carries eight of them beside its FFT engines and HBM
-controllers. The macro contains eight placed copies of the hardened tile
-``idg_tile`` and nine SRAMs of the ASAP7 platform. It runs at 1.125 GHz in
-functional mode and at 200 MHz in scan shift. Its starting outline is about
-360 x 265 um and is fixed at RTL freeze. The ports and registers are
+Vouvray-IDG is delivered as one hard macro, ``idg_top``, and our imaging
+processor places eight of them beside its FFT engines and HBM controllers.
+The macro contains eight placed copies of the hardened tile ``idg_tile``,
+nine SRAMs of the ASAP7 platform, three 128-bit AXI4-Stream ports and a
+32-bit AXI4-Lite register file. It runs at 1.125 GHz (889 ps) in functional
+mode and at 200 MHz in scan shift. What is seen at the ports and registers is
 specified in *Vouvray-IDG interface*, and the floorplan, clocking and budgets
 in *Vouvray-IDG plan*.
+
+The block is not yet signed off. The figures below come from the routed runs
+tile_route_2 and top_route_2 and from checks made on their databases, and
+each one names its source.
+
+Outline and pins
+================
+
+Both outlines are fixed at RTL freeze. We read them from the routed databases
+and the abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Source
+   * - ``idg_top``
+     - 327.402
+     - 250.830
+     - top_route_2
+   * - ``idg_tile``
+     - 66.888
+     - 66.984
+     - tile_route_2
+
+Every signal pin of ``idg_top`` is a 0.4 um deep shape at the die edge. The
+north and east edges carry no pins. Offsets run from the west end of the
+south edge and from the south end of the west edge.
+
+.. list-table:: Pins of idg_top (top_route_2)
+   :header-rows: 1
+   :widths: 10 8 8 22 52
+
+   * - Edge
+     - Layer
+     - Pins
+     - Offsets (um)
+     - Content
+   * - south
+     - M5
+     - 131
+     - 36.684 to 103.884
+     - ``s_vis``, with ``tdata`` from bit 0 to 127, then ``tvalid``,
+       ``tready`` and ``tlast``
+   * - south
+     - M5
+     - 131
+     - 128.892 to 196.620
+     - ``s_scr`` in the same order
+   * - south
+     - M5
+     - 131
+     - 246.252 to 312.060
+     - ``m_sg`` in the same order
+   * - west
+     - M4
+     - 106
+     - 107.676 to 168.156
+     - AXI4-Lite slave
+   * - west
+     - M4
+     - 4
+     - 173.052 to 176.028
+     - ``rst_n``, ``axil_rst_n``, ``axil_phase``, ``clk``
+   * - west
+     - M4
+     - 41
+     - 185.436 to 208.476
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+
+Within a stream the pins stand 0.48 um apart. The data mover neighbour must
+place its pins in the same order and at the same offsets, so that every
+stream wire runs straight across the abutment. The hand-off carries the full
+list with each pin's side, layer and offset (see `Views`_), and the script
+that writes it fails when the south edge breaks this order.
+
+The tile's pins matter only to those who use its views. Its chain pins
+(``fwd_in_*``, ``ret_in_*`` west, ``fwd_out_*``, ``ret_out_*`` east) alternate
+between M4 and M6, 102 and 101 pins on each edge, and each east pin sits at
+the offset of its west partner. The other ten pins lie on the north edge on
+M5, between 28.620 and 37.260 um.
+
+Placement and abutment
+======================
+
+- The data mover abuts the south edge. The stream budgets assume an
+  abutting neighbour.
+- The abstract obstructs M1 to M9 and the threshold-voltage implant layers
+  from the origin to (325.242, 248.693) um. We ask that no chip wire crosses
+  the block on any layer, including the strips between that box and the
+  outline.
+- The block needs no halo of its own, because every pin lies at the die edge.
+  The channels between the tiles (2 um in a row, 10.78 um between the rows
+  and the 10 um U-turn column) are inside the outline.
+- The pin order above holds for the block placed in R0.
+
+Power
+=====
+
+The block's supplies ``VDD`` and ``VSS`` are pins on M9. There are 15 pairs
+of straps, 1.6 um wide, with ``VSS`` at 3.36 um and ``VDD`` at 5.36 um from
+the west edge and a pair every 21.6 um after that. They run from 2.151 to
+248.679 um, so they stop short of the north and south edges. The block's own
+M8 mesh has the same width and pitch and is covered by the obstruction.
+
+- The chip feeds the block from above, through V9 from bump pads over the
+  straps. The chip's own M8 and M9 mesh stops at the outline, because the
+  straps do not reach the edge.
+- The tiles and the SRAMs draw from the block's mesh inside the macro.
+
+The specification allows 3% static drop on each rail, at the workload's
+power with 4 mW for each SRAM. The block takes all of it, and its sign-off
+allows 2.5% at the top level and 0.5% inside each tile.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 20 20 25 35
+
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - ``idg_top``
+     - 2.5%
+     - 0.74% (5.2 mV)
+     - top_route_2, signoff ir
+   * - ``idg_tile``
+     - 0.5%
+     - 0.46% (3.2 mV)
+     - tile_route_2, signoff ir
+
+The sign-off feeds each net over its M9 pins, which are the whole straps.
+Any drop in the bumps, the package or the chip's grid up to the straps is
+therefore outside the block's figure, and the chip must keep the straps at
+the supply. The bump pitch over the block is not fixed yet. It will be set
+from the static drop with bump pads as sources, which the release run will
+give.
+
+Clock
+=====
+
+``clk`` enters on the west edge on M4 and feeds one tree built inside the
+block. The chip's tree builder balances to the block with the clock-tree
+path of the Liberty view. The AXI4-Lite clock ``axil_clk`` is not a port. The
+block forms it from ``clk`` with a clock gate opened by ``axil_phase``, so
+it rises on the master's edges, and its registers hang on the same tree.
+The chip's clock controller drives ``axil_phase`` as specified in
+*Vouvray-IDG interface*, section AXI4-Lite clock, and must keep it toggling
+while the host uses the AXI4-Lite port or applies ``axil_rst_n``.
+
+.. list-table:: Clock insertion
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure (rising edge)
+     - SS
+     - FF
+     - Source
+   * - ``clk`` to the block's clock sinks, view's clock-tree path
+     - 205 to 517 ps
+     - 234 to 348 ps
+     - top_route_2 views
+   * - tile insertion, from the first clock cell inside a tile to its
+       latest register
+     - 236.3 to 249.0 ps
+     - 140.8 to 148.1 ps
+     - top_route_2, flat timing
+   * - skew across the tiles and the top
+     - 136.5 ps
+     - 114.7 ps
+     - top_route_2, flat timing
+
+The clock sinks of the view include the tile clock pins, with each tile's
+own tree behind them, and the SRAM clock pins. The specification allows
+350 ps of tile insertion and 100 ps of skew, so the skew is an open item of
+the block.
+
+Resets
+======
+
+Both resets are asynchronous at the pins and are synchronized inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Resets
+     - Minimum length
+   * - ``rst_n``
+     - every ``clk`` unit, the tiles included
+     - 8 ``clk`` cycles
+   * - ``axil_rst_n``
+     - the AXI4-Lite slave and ``CTRL.run``
+     - 4 ``axil_clk`` cycles (8 ``clk`` cycles), with ``axil_phase``
+       toggling
+
+- ``rst_n`` must also reset the neighbours' stream endpoints, the senders
+  of ``s_vis`` and ``s_scr`` and the receiver of ``m_sg``. After a core
+  reset the first beat on each stream starts a new packet, so a packet that
+  was half sent must not continue.
+- The AXI4-Lite master must be reset with ``axil_rst_n``, because a
+  transaction in progress is dropped.
+
+What each reset does alone is specified in *Vouvray-IDG interface*, section
+Resets.
+
+Port budgets
+============
+
+Port delays count from the mean clock arrival at the block's own port
+registers, with 27 ps of setup and 8 ps of hold uncertainty, 5% OCV on cells
+and nets and 10% on the SRAMs. At the top, inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs carry 4 fF.
+
+.. list-table:: idg_top, func (``clk`` 889 ps, ``axil_clk`` 1,778 ps)
+   :header-rows: 1
+   :widths: 38 14 24 24
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``s_vis_*``, ``s_scr_*``, ``m_sg_*``
+     - ``clk``
+     - 355, 0
+     - 355, 0
+   * - ``axil_phase``, ``scan_en``, ``scan_in``
+     - ``clk``
+     - 355, 0
+     -
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 355, 0
+   * - ``s_axil_*``
+     - ``axil_clk``
+     - 890, 0
+     - 890, 0
+
+.. list-table:: idg_top, shift (``clk`` 5,000 ps)
+   :header-rows: 1
+   :widths: 38 14 24 24
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``scan_en``, ``scan_in``
+     - ``clk``
+     - 1,000, 0
+     -
+   * - ``scan_out``
+     - ``clk``
+     -
+     - 1,000, 0
+   * - ``s_vis_*``, ``s_scr_*``, ``m_sg_*``, ``axil_phase``
+     - ``clk``
+     - 355, 0
+     - 355, 0
+   * - ``s_axil_*``
+     - ``clk``
+     - 890, 0
+     - 890, 0
+
+The reset pins have no budget of their own. In both modes the block keeps
+the wire from each reset pin to the first stage of its synchronizer within
+889 ps, with no hold check. ``scan_en`` is held at 0 in ``func``.
+
+.. list-table:: idg_tile, both modes (``clk`` 889 ps in func, 5,000 ps in shift)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``fwd_in_*``, ``ret_in_*``
+     - 450, -10
+     -
+   * - ``fwd_out_*``, ``ret_out_*``
+     -
+     - 650, -30
+   * - ``rst``, ``tile_id``, ``scan_en``, ``scan_in``
+     - 450, 0
+     -
+   * - ``scan_out``
+     -
+     - 450 (func) or 1,000 (shift), 0
+
+Scan
+====
+
+Scan is full, with 20 chains at the top. Chain ``2t+c`` is chain ``c`` of
+``u_tile<t>``, and chains 16 to 19 hold the top's own flops. Every flop
+shifts on ``clk`` with ``scan_en`` high, so there are no lockup latches, and
+every chain is non-inverting.
+
+.. list-table:: Chain lengths (check-scan on tile_route_2 and top_route_2)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flops
+     - Owner
+   * - even chains 0 to 14
+     - 1,210
+     - tile chain 0
+   * - odd chains 1 to 15
+     - 1,211
+     - tile chain 1
+   * - 16 and 18
+     - 689
+     - top
+   * - 17 and 19
+     - 690
+     - top
+
+A full load therefore takes 1,211 shift cycles.
 
 Views
 =====
 
-The Makefile builds every view from a clean checkout with the installed tools.
-None of them is committed.
+``make handoff`` builds both levels to GDS and their views where they are
+missing, then gathers the hand-off in ``build/handoff``. ``make
+handoff-files`` gathers from the build as it stands and fails on a missing
+file. Nothing there is committed. ``MANIFEST.tsv`` lists every file with its
+level, corner or mode, SHA-256, run and commit.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 22 60
 
    * - View
-     - Level
+     - Files of each level
      - Content
    * - GDS
-     - ``idg_top``, ``idg_tile``
-     - final layout. The top's GDS contains the tiles and the SRAM macros
+     - ``LEVEL.gds``
+     - final layout. The top's GDS holds the tiles, and the SRAMs as empty
+       cells, because the kit has no layout for them
    * - LEF
-     - ``idg_top``, ``idg_tile``
+     - ``LEVEL.lef``
      - abstract with pins, obstructions and supply pins
    * - Liberty
-     - ``idg_top``, ``idg_tile``
-     - timing models at SS (0.63 V, 100 C) and FF, one file per corner
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing model of the ``func`` mode, one file per corner. Shift
+       timing at the chip rests on the budgets above
    * - netlist
-     - ``idg_top``
+     - ``LEVEL.v``
      - final Verilog netlist with the scan chains stitched
    * - SPEF
-     - ``idg_top``
-     - extracted parasitics, maximum RC for SS and minimum RC for FF
+     - ``LEVEL.spef``
+     - extracted parasitics. One file serves every corner, because the kit
+       has one set of extraction rules
    * - SDC
-     - ``idg_top``
-     - constraints for the ``func`` and ``shift`` modes
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode
+   * - pin order
+     - ``LEVEL_pins.tsv``
+     - every signal pin with its direction, side, layer and offset, and the
+       partner of each tile chain pin
+   * - views check
+     - ``LEVEL_views_ss.tsv``, ``LEVEL_views_ff.tsv``
+     - the Liberty view against the routed database, port by port
 
-The Liberty models rest on the SRAMs' typical-only Liberty with a 10% derate,
-so their figures on the SRAM paths are estimates.
+The SDC files source ``/opt/signoff/sdc.tcl``, the helper of the sign-off
+command that places the port delays at the mean clock arrival of the port
+registers. A flow that reads them needs it installed, or the figures of the
+tables above in its place.
 
-Pins
-====
+The views check times the routed database at each corner with its SPEF and
+compares it with the Liberty view of that corner. At the top it compares the
+clock to output of every stream, AXI4-Lite and scan output and the setup and
+hold of every stream and AXI4-Lite input. In the tile it compares every
+chain pin and ``scan_out``. The tolerance and its reason are given in
+*Vouvray-IDG plan*, section Hand-off views. The check also reports what a
+user of the views cannot see, and on tile_route_2 and top_route_2 it found
+the following.
 
-- South edge: 393 stream pins in the data mover's pin order. From west to
-  east they are ``s_vis``, ``s_scr`` and ``m_sg``, each with ``tdata`` from
-  bit 0 to bit 127 followed by ``tvalid``, ``tready`` and ``tlast``. The
-  neighbour must place its pins in the same order. Layers and offsets are
-  those of the LEF.
-- West edge: ``clk``, ``rst_n``, ``axil_phase``, ``axil_rst_n``, the
-  AXI4-Lite slave and the scan ports. Their order is free and is given by the
-  LEF.
-- No pins on the north and east edges.
+- The Liberty views carry no OCV. The user's derates reach the clock to
+  output, but not the setup and hold values, which leave out up to the
+  figures below. Hops between tiles are covered by flat timing.
+- Each output has one clock-to-output arc, the late one, which the user also
+  takes for hold.
+- The view of ``idg_top`` times the AXI4-Lite ports on ``clk``. The timing
+  model keeps only arcs from clocks on ports, and ``axil_clk`` is generated
+  inside the block, so the view is written with the AXI4-Lite registers on
+  ``clk`` through the ``clock_div`` gate. Its setup and hold on those ports
+  therefore hold for one ``clk`` cycle, and a chip that times the port on
+  its own divided clock may allow two.
 
-Clocking
-========
+.. list-table:: What the Liberty views leave out (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-- ``clk`` comes from the chip's clock tree. The macro balances its own tree
-  and reports the insertion delay in its Liberty model.
-- The AXI4-Lite master runs on a clock at half the rate of ``clk`` whose
-  rising edges fall on rising edges of ``clk``. The chip's clock controller
-  drives ``axil_phase`` high in each ``clk`` cycle that starts at a rising
-  edge of that clock and low in the others. The macro forms its own
-  ``axil_clk`` from it, which then rises on the master's edges.
-- ``axil_phase`` is timed as a ``clk`` input, and the AXI4-Lite ports against
-  ``axil_clk``, with the delays in *Vouvray-IDG plan*, section Budgets. The
-  stream ports have budgets for an abutting neighbour.
-- ``axil_phase`` must keep toggling whenever the host uses the AXI4-Lite port
-  or applies ``axil_rst_n``. Held low, it stops the slave. Held high, it
-  runs the slave at 562.5 MHz on edges that need not be the master's.
-- ``scan_en`` must be held at 0 in functional operation.
+   * - Figure
+     - tile SS
+     - tile FF
+     - top SS
+     - top FF
+   * - OCV on setup, at most
+     - 26.6
+     - 16.7
+     - 43.8
+     - 26.0
+   * - OCV on hold, at most
+     - 19.7
+     - 10.5
+     - 44.4
+     - 25.1
+   * - clock to output above the early arrival, at most
+     - 21.4
+     - 10.8
+     - 134.2
+     - 101.8
 
-Resets
-======
+Estimates from the SRAM models
+==============================
 
-``rst_n`` resets the core and ``axil_rst_n`` the AXI4-Lite slave. Both are
-asynchronous at the pins and are synchronized inside. What each does alone and
-its minimum length are given in *Vouvray-IDG interface*, section Resets.
+The SRAMs' Liberty is typical only, so the SRAM timing carries a 10% derate
+at every corner. These figures rest on it and are estimates:
 
-- ``rst_n`` must also reset the neighbours' stream endpoints, the senders of
-  ``s_vis`` and ``s_scr`` and the receiver of ``m_sg``. After a core reset the
-  first beat on each stream starts a new packet, and a packet that was half
-  sent must not continue.
-- The AXI4-Lite master must be reset together with ``axil_rst_n``, because a
-  transaction in progress is dropped.
-- ``CTRL.run`` survives a core reset, so with the run bit set passes resume as
-  soon as the neighbours send new ones.
+- every arc of the ``idg_top`` views whose path starts or ends at an SRAM,
+  among them the setup and hold of the stream inputs that write the banks;
+- the block's power and static drop, which take 4 mW for each SRAM.
 
-Power
-=====
+Figures from the release run
+============================
 
-The macro's supplies ``VDD`` and ``VSS`` are on an M8 and M9 mesh at the top
-level, and nothing else uses M8 or M9. The tiles and the SRAMs are fed from it
-inside the macro. The specification's 3% static drop per rail is split as
-2.5% for the top level and 0.5% inside a tile, at the workload's power with
-4 mW for each SRAM. The top's sources are the M9 strap segments under the bump
-pads. The bump pitch will be set from the ``ir`` run, which has not been run
-yet.
-
-Not yet delivered
-=================
-
-No view has been built yet. The views, the final pin offsets, the outline, the
-bump pitch, the scan chain lengths and the sign-off results come with the
-first full pass of the flow through sign-off, and this note will then give
-their figures.
+The release run will give the bump pitch over the block, the sign-off
+figures of both levels and the views check of the released views. This note
+will then carry them in place of the figures of tile_route_2 and
+top_route_2.

@@ -657,6 +657,26 @@ with the 58% starting utilization, and the top's outline followed the tiles.
      - 360 x 265
      - 327.402 x 250.830
 
+Hand-off views
+==============
+
+The Liberty view of each level is checked against its routed database at SS
+and FF (``make handoff-files``). The database is timed at one corner with its
+extracted parasitics, under the SDC with which the view was written, and the
+view is read by OpenSTA as the only cell of a netlist with the same ports and
+output loads. We compare the clock to output of every output, and the setup
+and hold of every input that the check covers. They must agree within 2 ps.
+
+The timing model leaves the SDC's derates out of every arc, so the database is
+timed without them for the comparison. Setup and hold are then scalars taken
+from the same paths and agree to 0.001 ps. Clock to output is a table indexed
+by load only. At the 4 fF load the view interpolates between its points at
+2.88 and 5.76 fF, and it adds the load to the driver as a lumped capacitance
+where the database sees it behind the port wire. Together these came to at
+most 0.8 ps on tile_route_2 and top_route_2, and 2 ps leaves room for a longer
+output wire. A view of another corner differs by far more, and a table moved
+by 50 ps fails.
+
 RTL freeze
 ==========
 

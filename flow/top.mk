@@ -65,14 +65,16 @@ idg_top-wires: $(BUILD)/idg_top/3_place.odb
 	$(call run,idg_top,long_wires,$(idg_top_LAYOUT_ENV) CHECK_DB=$<,$(OPENROAD) -exit -no_init flow/top/long_wires.tcl)
 
 # CLOCK TREE
-# The SRAM clock pins wait outside the tree and then join the register tree
-# beside them. Leaf clusters stay within 30 um, because post's registers are
-# spread along the spine channel and a leaf net across 120 um of them had
-# 220 ps of clock slew at TT.
+# The SRAM and tile clock pins wait outside the tree. Afterwards the SRAMs join
+# the register tree beside them, and the tiles hang on a spine of their own
+# along the channel between the rows, balanced to the registers through the
+# tile's insertion delay. The tree builder clusters sinks only on large nets,
+# so the leaves are regrouped within 30 um after the tree is built.
 idg_top_CTS_SCRIPTS := flow/top/cts_before.tcl flow/top/cts_after.tcl
 idg_top_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" SETUP_MARGIN=20 HOLD_MARGIN=10 \
-  CTS_DETACH_MASTERS="fakeram*" CTS_PRE_TCL=flow/top/cts_before.tcl CTS_POST_TCL=flow/top/cts_after.tcl \
+  CTS_DETACH_MASTERS="fakeram* idg_tile" CTS_SPINE_MASTERS=idg_tile \
+  CTS_PRE_TCL=flow/top/cts_before.tcl CTS_POST_TCL=flow/top/cts_after.tcl \
   CTS_ARGS="-sink_clustering_max_diameter 30"
 
 # ROUTING

@@ -28,8 +28,14 @@ proc free_leaf_buffers {root} {
 
 set macro_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
 set used {}
+set spine_masters [env_list CTS_SPINE_MASTERS]
+set spine_pins {}
 foreach entry $detached {
   lassign $entry iterm root
+  if {[[[$iterm getInst] getMaster] getName] in $spine_masters} {
+    lappend spine_pins $iterm
+    continue
+  }
   set leaves [free_leaf_buffers $root]
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -59,6 +65,413 @@ foreach entry $detached {
   puts "macro clock: [[$iterm getInst] getName] beside [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
+
+# LEAF NETS
+# The tree builder forms sink clusters only on nets of more than about 200
+# sinks, so on the smaller gated branches of post one leaf buffer drove
+# registers up to 118 um apart (135 ps of clock slew at TT). The registers of
+# every leaf net are grouped again within the cluster diameter. A leaf buffer
+# moves to its largest group and each other group gets a buffer of the same
+# size fed from the leaf's input. Registers on a net that also feeds the tree
+# are moved to leaves of their own in the same way, and behind a clock gate
+# the new leaves hang on the gate's output. Clock gates count as sinks here,
+# because the tree builder's macro clusters put up to four of them on one
+# leaf across 168 um.
+proc tree_cell {inst} {
+  return [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_input {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# The sink nearest to a group's centroid, whose spot is always placeable,
+# unlike a centroid between two channels.
+proc group_center {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set best [lindex $group 0]
+  foreach sink $group {
+    if {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y) < abs([lindex $best 1] - $x) + abs([lindex $best 2] - $y)} {
+      set best $sink
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+# Groups of at most 24 sinks inside a square of the given side, seeded from
+# the west.
+proc sink_groups {sinks side} {
+  set left [lsort -integer -index 1 $sinks]
+  set groups {}
+  while {[llength $left]} {
+    lassign [lindex $left 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $left {
+      lassign $sink - x y
+      if {$x - $seed_x <= $side && abs($y - $seed_y) <= $side / 2 && [llength $group] < 24} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  return [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+}
+
+proc new_clock_buffer {master name x y input} {
+  global block
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set leaf_side [expr {[env_value CTS_LEAF_DIAMETER_UM 30] * 1000}]
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 1]]
+set split_count 0
+set moved_leaves 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![tree_cell $driver]} continue
+  set sinks {}
+  set feeds 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr feeds
+    } elseif {![[$inst getMaster] isBlock]} {
+      lassign [$term getAvgXY] - x y
+      lappend sinks [list $term $x $y]
+    }
+  }
+  if {![llength $sinks]} continue
+  set groups [sink_groups $sinks $leaf_side]
+  set is_buffer [string match BUF* [[$driver getMaster] getName]]
+  set movable [expr {!$feeds && $is_buffer}]
+  if {$movable} {
+    lassign [group_center [lindex $groups 0]] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {[llength $groups] == 1 && abs($driver_x - $x) + abs($driver_y - $y) <= $leaf_side / 2} continue
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    incr moved_leaves
+    set groups [lrange $groups 1 end]
+  }
+  if {$is_buffer} {
+    set feed [[clock_input $driver] getNet]
+    set master [$driver getMaster]
+  } else {
+    set feed $net
+    set master $leaf_master
+  }
+  foreach group $groups {
+    lassign [group_center $group] x y
+    set leaf [new_clock_buffer $master clkbuf_split_$split_count $x $y $feed]
+    incr split_count
+    foreach sink $group {
+      set term [lindex $sink 0]
+      $term disconnect
+      $term connect $leaf
+    }
+  }
+}
+puts "leaf nets: $moved_leaves leaf buffers moved to their registers, $split_count leaves added"
+
+# TILE SPINE
+# The tile clock pins face each other across the channel between the rows,
+# in pairs at the same x. They leave the clock net before the tree is built
+# and hang on a binary tree of their own along the middle of the channel,
+# with equal wires from each buffer to its two halves, so that the tiles are
+# clocked together.
+set spine_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set spine_count 0
+proc spine_node {pairs y} {
+  global spine_master spine_count
+  set x [expr {([lindex $pairs 0 0] + [lindex $pairs end 0]) / 2}]
+  set name clkbuf_spine_$spine_count
+  incr spine_count
+  set buffer [odb::dbInst_create [ord::get_db_block] $spine_master $name]
+  set net [odb::dbNet_create [ord::get_db_block] [string map {clkbuf_ clknet_} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  if {[llength $pairs] == 1} {
+    foreach iterm [lindex $pairs 0 1] {
+      $iterm connect $net
+    }
+  } else {
+    set half [expr {[llength $pairs] / 2}]
+    foreach part [list [lrange $pairs 0 $half-1] [lrange $pairs $half end]] {
+      [[spine_node $part $y] findITerm A] connect $net
+    }
+  }
+  return $buffer
+}
+
+set spine_root ""
+if {[llength $spine_pins]} {
+  set columns [dict create]
+  set spine_y 0
+  foreach iterm $spine_pins {
+    lassign [$iterm getAvgXY] - x y
+    dict lappend columns [expr {round($x / 1000.0) * 1000}] $iterm
+    set spine_y [expr {$spine_y + $y}]
+  }
+  set spine_y [expr {$spine_y / [llength $spine_pins]}]
+  set pairs {}
+  foreach x [lsort -integer [dict keys $columns]] {
+    lappend pairs [list $x [dict get $columns $x]]
+  }
+  set spine_root [spine_node $pairs $spine_y]
+  [$spine_root findITerm A] connect [$block findNet [env_value CTS_ROOT_NET clk]]
+  puts "tile spine: [llength $spine_pins] pins in [llength $pairs] columns, $spine_count buffers"
+}
+
+# ROOT WIRES
+# The long wires from the clock pin are buffered and the new cells legalized
+# here, because the balance below must see their final delay.
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# BALANCE
+# Arrivals are read at the slow corner. The top's sinks are aimed at the
+# arrival of the tiles' latest registers, which is the tile pin arrival plus
+# the max clock tree path of the tile's view. Routed flat timing put that
+# figure near the middle of a tile's own register spread. Every leaf net
+# that arrives early takes delay buffers ahead of its driver, and the spine
+# takes them at its root when the tiles are early. The leaves then meet the
+# latest of both. Of three passes, the later two take the delay of one buffer
+# from what the pass before changed and also remove buffers that overshot.
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc tile_tree_path {} {
+  foreach file [env_list MACRO_LIBS_SS] {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"} $text -> value]} {
+      return $value
+    }
+  }
+  return ""
+}
+
+proc leaf_arrivals {} {
+  global block
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || ![tree_cell $driver]} continue
+    set times {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal] || [tree_cell [$term getInst]]} continue
+      if {[[[$term getInst] getMaster] getName] in $::spine_masters} continue
+      lappend times [pin_arrival $term]
+    }
+    if {[llength $times]} {
+      dict set leaves [$driver getName] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $leaves
+}
+
+# The tree cell above, passing over the delay buffers that belong to a cell.
+proc tree_parent {inst} {
+  set driver [net_driver [[clock_input $inst] getNet]]
+  while {$driver ne "" && [string match clkbuf_delay_* [$driver getName]]} {
+    set driver [net_driver [[clock_input $driver] getNet]]
+  }
+  if {$driver ne "" && [tree_cell $driver]} {
+    return $driver
+  }
+  return ""
+}
+
+proc insert_delay {inst count} {
+  global block delay_master delay_chains delay_count
+  set input [clock_input $inst]
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name clkbuf_delay_$delay_count
+    incr delay_count
+    set net [new_clock_buffer $delay_master $name $x $y $net]
+    dict lappend delay_chains [$inst getName] $name
+  }
+  $input disconnect
+  $input connect $net
+}
+
+proc remove_delay {inst} {
+  global block delay_chains
+  set chain [dict get $delay_chains [$inst getName]]
+  set last [$block findInst [lindex $chain end]]
+  set input [clock_input $inst]
+  set output [$input getNet]
+  set feed [[$last findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $output
+  dict set delay_chains [$inst getName] [lrange $chain 0 end-1]
+}
+
+set delay_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set delay_step [env_value CTS_DELAY_STEP_PS 27]
+set balance_tolerance [env_value CTS_BALANCE_PS 8]
+set delay_chains [dict create]
+set delay_count 0
+set tree_path [tile_tree_path]
+set target ""
+set history [dict create]
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals]
+  set tile_arrivals {}
+  foreach iterm $spine_pins {
+    lappend tile_arrivals [pin_arrival $iterm]
+  }
+  if {$spine_root ne ""} {
+    dict set leaves [$spine_root getName] [expr {[mean $tile_arrivals] + $tree_path}]
+  }
+
+  # The delay of one buffer is taken from the leaves that the last pass changed.
+  if {$pass > 1} {
+    set steps {}
+    dict for {name count} $history {
+      if {[dict exists $leaves $name] && [dict exists $previous $name]} {
+        lappend steps [expr {([dict get $leaves $name] - [dict get $previous $name]) / $count}]
+      }
+    }
+    if {[llength $steps] >= 5} {
+      set delay_step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    }
+  }
+  set history [dict create]
+  set previous $leaves
+
+  set times [dict values $leaves]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}$times]
+  }
+  # Each leaf asks for a number of buffers, more or fewer. What every leaf of
+  # a branch asks for is done once ahead of the branch, so that it counts in
+  # the common clock path of that branch's registers.
+  set threshold [expr {max($balance_tolerance, $delay_step / 2)}]
+  set more [dict create]
+  set fewer [dict create]
+  dict for {name time} $leaves {
+    set offset [expr {$target - $time}]
+    set count 0
+    if {abs($offset) > $threshold} {
+      set count [expr {$offset > 0 ? max(1, round($offset / $delay_step)) : min(-1, round($offset / $delay_step))}]
+    }
+    set inst [$block findInst $name]
+    while {$inst ne ""} {
+      set key [$inst getName]
+      foreach {table value} [list more [expr {max($count, 0)}] fewer [expr {max(-$count, 0)}]] {
+        if {![dict exists [set $table] $key] || [dict get [set $table] $key] > $value} {
+          dict set $table $key $value
+        }
+      }
+      set inst [tree_parent $inst]
+    }
+  }
+  set added 0
+  set removed 0
+  set applied [dict create]
+  dict for {name count} $more {
+    set inst [$block findInst $name]
+    set parent [tree_parent $inst]
+    set remove [dict get $fewer $name]
+    if {$parent ne ""} {
+      set count [expr {$count - [dict get $more [$parent getName]]}]
+      set remove [expr {$remove - [dict get $fewer [$parent getName]]}]
+    }
+    if {$count > 0} {
+      insert_delay $inst $count
+      incr added $count
+      dict set applied $name $count
+    }
+    if {$remove > 0 && [dict exists $delay_chains $name]} {
+      set remove [expr {min($remove, [llength [dict get $delay_chains $name]])}]
+      for {set stage 0} {$stage < $remove} {incr stage} {
+        remove_delay $inst
+      }
+      incr removed $remove
+      dict incr applied $name [expr {-$remove}]
+    }
+  }
+
+  # Buffers that each leaf gained or lost, for the next pass's step.
+  dict for {name time} $leaves {
+    set change 0
+    set inst [$block findInst $name]
+    while {$inst ne ""} {
+      if {[dict exists $applied [$inst getName]]} {
+        incr change [dict get $applied [$inst getName]]
+      }
+      set inst [tree_parent $inst]
+    }
+    if {$change} {
+      dict set history $name $change
+    }
+  }
+  detailed_placement
+  puts [format "balance pass %d: %d leaves from %.1f to %.1f ps, target %.1f ps, step %.1f ps, %d buffers added, %d removed" \
+    $pass [dict size $leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target $delay_step $added $removed]
+  if {[llength $tile_arrivals]} {
+    puts [format "balance pass %d: tile pins from %.1f to %.1f ps" $pass [tcl::mathfunc::min {*}$tile_arrivals] [tcl::mathfunc::max {*}$tile_arrivals]]
+  }
+}
+estimate_parasitics -placement
+set leaves [leaf_arrivals]
+puts [format "balance: leaves from %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
 
 # PORT REGISTERS
 # The tree builder balances the top's registers against the tiles' inner
