@@ -44,7 +44,9 @@ idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl PINS_TCL=flow/top/pins
 # GLOBAL PLACEMENT
 # The top's cells fill a small part of the free area. A density of 0.6
 # keeps each unit packed beside the SRAMs and tile pins that it serves.
-idg_top_GLOBAL_PLACE := PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5
+# The return bus's second stage is held beside post and the screen SRAMs.
+idg_top_GLOBAL_PLACE_SCRIPTS := flow/top/regions.tcl
+idg_top_GLOBAL_PLACE := PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5 GLOBAL_PLACE_TCL=flow/top/regions.tcl
 
 # PLACEMENT
 # The U-turn between u_tile3 and u_tile4 spans up to two tile heights and
