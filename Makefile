@@ -113,7 +113,7 @@ $(1)_MODE_SDCS = constraints/$(1).func.sdc constraints/$(1).shift.sdc
 
 $$(eval $$(call stamp,$(BUILD)/$(1)/1_synth.stamp,flow/synth.tcl $$($(1)_RTL),$$($(1)_SYNTH_ENV) $(PLATFORM_SETTINGS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/2_floorplan.stamp,flow/common.tcl flow/floorplan.tcl flow/scan.tcl $$($(1)_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_FLOORPLAN)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/3_1_place_gp.stamp,flow/common.tcl flow/global_place.tcl flow/scan.tcl $$($(1)_SDC) $$($(1)_GLOBAL_PLACE_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_GLOBAL_PLACE)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/3_1_place_gp.stamp,flow/common.tcl flow/global_place.tcl flow/scan.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_GLOBAL_PLACE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_PLACE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl flow/repair.tcl $$($(1)_MODE_SDCS) $$($(1)_CTS_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_1_grt.stamp,flow/common.tcl flow/global_route.tcl flow/repair.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))

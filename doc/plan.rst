@@ -540,14 +540,91 @@ Long wires
 
 - The U-turn hop (at most about 158 um) is repeated at the top. We expect 60
   to 80 ps at SS, which the outside shares above include, and it helps hold.
-- The return bus (about 400 um on M6) would have about 165 ps of unrepeated
-  RC. It is registered in the west column and repeated about every 100 um,
-  which takes about 350 repeaters. Launch, wire, setup and derate come to
-  about 350 ps against 862 ps (estimate). Its register adds one cycle to the
-  drain release.
+- The return bus (about 400 um on M6) is the longest wire. Its two register
+  stages are described under `Return bus`_.
 - The SRAM read paths rest on a typical-only model. A read takes 218 ps at TT,
   240 ps with the 10% derate, and the accumulator read, saturating add and
   write setup come to about 450 ps (estimate).
+
+Return bus
+----------
+
+The return chain leaves ``u_tile7`` in the west column and reaches ``post``
+at the screen and accumulator SRAMs over about 400 um of M6. Unrepeated, the
+wire would have about 165 ps of RC, so it is repeated about every 100 um
+(about 350 repeaters). Two register stages of 92 flops each carry it, and
+each adds one cycle to the drain release:
+
+- ``ret_west_*`` behind ``u_ret_west_gate`` takes the return output of
+  ``u_tile7`` in the west column.
+- ``ret_post_*`` behind ``u_ret_post_gate`` drives the first stage of
+  ``post`` and the read address and enable of the four screen SRAMs, so it
+  belongs at the input of ``post``.
+
+The wire then runs from register to register between the two stages. Launch,
+wire, setup and derate come to about 350 ps against 862 ps (estimate).
+
+We measured the placement on the routed top of top_route_2 and the slack in
+the flat timing run with the tiles of tile_route_2. Positions are the 10th to
+90th percentile of the flops' centres, and wire is the routed length of a
+bit's net after the stage, repeaters included. Hold is the same in ``func``
+and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 18 12 12 12
+
+   * - Hop
+     - Launch flops placed at (um)
+     - Wire, mean and largest (um)
+     - Hold at FF (ps)
+     - Hold at SS (ps)
+     - Setup at SS (ps)
+   * - ``u_tile7`` to ``ret_west``
+     - return pins at x 42.6, y 182 to 212
+     - 10, 126
+     - 38.1
+     - 75.0
+     - 524.4
+   * - ``ret_west`` to ``ret_post``
+     - x 37 to 46, y 177 to 209
+     - 9, 67
+     - 22.7
+     - 57.3
+     - 568.3
+   * - ``ret_post`` to ``post``
+     - x 38 to 72, y 175 to 208
+     - 23, 283
+     - 1.9
+     - 60.0
+     - 333.1
+
+``ret_west`` is placed right, against the return pins of ``u_tile7``.
+``ret_post`` is not. It sits within about 10 um of ``ret_west``, so the hop
+between the stages spends a whole cycle on 9 um of wire, and the distance to
+``post`` falls on the paths behind ``ret_post``. The worst of them runs from
+``ret_post_parity_q`` to the enable of ``u_scr_q1``, about 220 um away, on a
+net of 283 um with eleven repeaters. The placer then drew the first two sum
+stages of ``post`` (``high_re1``, ``high_im1``, ``r_re2``, ``r_im2``) into the
+spine channel at x 50 to 86 um, 120 to 147 um from their clock gates
+``u_post.u_gate1`` and ``u_post.u_gate2`` at the SRAM band. The leaf net of
+``u_post.u_gate1`` there has 165 ps of slew at FF and 55 ps of wire delay, and
+the hold path from ``ret_post`` into ``high_re1`` keeps 1.9 ps only behind
+eight hold buffers. The bus meets setup and hold at both corners in both
+modes, so this placement does not fail sign-off, but it leaves the second
+stage without its purpose.
+
+The top floorplan therefore holds ``ret_post_*`` and ``u_ret_post_gate`` in an
+inclusive region in the strip between the SRAM band and row 1 (y 88 to 102
+um), over the gap between the two screen pairs (x 150 to 170 um). From the
+middle of that box the address and enable pins of all four screen SRAMs (x
+123.6 to 197.1 um, y 81 to 86 um) and ``u_post.u_gate1`` lie within about 50
+um. The hop from ``ret_west`` then carries about 220 um from register to
+register. Today the path from ``ret_post_parity_q`` over the same distance,
+with its address logic, arrives 432 ps after its launch clock at SS, so the
+moved hop should keep well over 300 ps of setup slack (estimate). The hold of
+the short hop from ``ret_post`` into ``post`` must be checked again in the
+flat timing run.
 
 SLVT share
 ----------

@@ -2,11 +2,6 @@ source flow/common.tcl
 read_checkpoint $::env(LEVEL_DIR)/2_floorplan.odb
 read_constraints
 
-# LEVEL STEPS BEFORE PLACEMENT
-foreach script [env_list GLOBAL_PLACE_TCL] {
-  source $script
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 

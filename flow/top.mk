@@ -4,7 +4,7 @@ idg_top_RTL := rtl/clock_gate.sv rtl/clock_div.sv rtl/sync_reset.sv \
   rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/axil_regs.sv rtl/vis_in.sv \
   rtl/scr_in.sv rtl/feeder.sv rtl/post.sv rtl/drain.sv rtl/idg_top.sv
 idg_top_SDC := constraints/idg_top.func.sdc
-idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/regions.tcl flow/top/pins.tcl flow/top/pdn.tcl
 
 # MACROS
 # The tile enters as its placed abstract and one timing view a corner. The
@@ -44,9 +44,7 @@ idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl PINS_TCL=flow/top/pins
 # GLOBAL PLACEMENT
 # The top's cells fill a small part of the free area. A density of 0.6
 # keeps each unit packed beside the SRAMs and tile pins that it serves.
-# The return bus's second stage is held beside post and the screen SRAMs.
-idg_top_GLOBAL_PLACE_SCRIPTS := flow/top/regions.tcl
-idg_top_GLOBAL_PLACE := PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5 GLOBAL_PLACE_TCL=flow/top/regions.tcl
+idg_top_GLOBAL_PLACE := PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5
 
 # PLACEMENT
 # The U-turn between u_tile3 and u_tile4 spans up to two tile heights and

@@ -59,11 +59,11 @@ for mode in $modes; do
   for corner in $corners; do
     run=${mode}_$corner
     runs=$((runs + 1))
-    rm -rf "${out:?}/$run"
+    rm -rf "${out:?}/$run" "$out/hops_$run.txt"
     mkdir -p "$out/$run"
     echo "[flat] $mode $corner"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SPEF=$spef FLAT_TILES=$tiles \
-    FLAT_TILE_NETLIST=$tile_netlist FLAT_TOP_NETLIST=$top_netlist FLAT_REPORTS=$out/$run \
+    FLAT_TILE_NETLIST=$tile_netlist FLAT_TOP_NETLIST=$top_netlist FLAT_REPORTS=$out/$run FLAT_HOPS=$out/hops_$run.txt \
       "${timer[@]}" sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
       > "$out/$run.log" 2> "$out/$run.stderr"
     status=$?
@@ -93,18 +93,27 @@ for mode in $modes; do
       usage=$(tail -n 1 "$out/$run.stderr" | awk 'NF == 2 { printf "%d %.1f", $1, $2 / 1048576 }')
       [[ -n $usage ]] || usage="- -"
     fi
-    rows+=("$row $usage $result")
+    hops=""
+    for class in feeder fwd_row fwd_uturn ret_row ret_uturn exit bus; do
+      hops+=" $(figure "$summary" hop_hold_${class}_ps)"
+    done
+    hops+=" $(figure "$summary" tile_skew_max_ps)"
+    rows+=("$row $usage $result$hops")
   done
 done
 
 # SUMMARY
 # Times in ps. Insertion is per tile instance, run time in s, peak memory in GiB.
+# The last columns give the worst hold slack of each class of chain hop (the
+# feeder into the first tile, row and U-turn hops of each chain, the last
+# tile into the return bus and the bus stages) and the largest clock skew
+# from a launch tile to its capture tile.
 {
   header="mode corner setup_wns setup_tns hold_wns hold_tns skew"
   for tile in $tiles; do
     header+=" ins_${tile#u_}"
   done
-  echo "$header time_s mem_gib result"
+  echo "$header time_s mem_gib result hold_feed hold_fwd hold_fturn hold_ret hold_rturn hold_exit hold_bus tile_skew"
   printf '%s\n' "${rows[@]}"
 } | awk '{ printf "%-6s %-6s", $1, $2; for (i = 3; i <= NF; i++) printf " %10s", $i; print "" }' > "$out/summary.txt"
 if [[ $spef == none ]]; then
