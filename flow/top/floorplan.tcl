@@ -182,9 +182,6 @@ foreach {left right} {u_vis0 u_vis1 u_scr_p0 u_scr_p1 u_scr_q0 u_scr_q1 u_acc0 u
   channel_blockage $left $right [[[macro_instance $left] getBBox] yMax]
 }
 
-# REGIONS
-source flow/top/regions.tcl
-
 # REPORT
 puts "outline [format %.3f $width] x [format %.3f $height] um"
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
