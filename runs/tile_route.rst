@@ -120,3 +120,80 @@ at global routing with 5 ps of margin, and the routed wire on this path took
 more than that. The flow's own final report read -2.9 ps on it. The next
 pass repairs hold on the routed tile by ECO; rebuilding the tile now would
 change its views and send the top back to synthesis.
+
+tile_route_3
+------------
+
+This run rebuilt the tile from its clock tree with two changes to the flow.
+Hold is now repaired in one session for each corner and mode that sign-off
+times (FF, TT and SS, each in ``func`` and ``shift``), after the tree and
+after global routing, with the slow functional scene last so that it repairs
+the setup that the hold buffers cost. The new ECO stage (5_3_eco) then times
+the routed tile with its own extracted wires in the same six scenes,
+repairs what is left with 3 ps of hold and 5 ps of setup margin, and routes
+the tile again along the updated guides.
+
+Each scene session writes one line of figures before and after its repair
+(``reports/STAGE_CORNER_MODE_*.txt``). The fast functional scene does almost
+all of the work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, FF func
+     - Hold before (ps)
+     - Hold after (ps)
+     - Cells added
+   * - clock tree (placement wires)
+     - -39.8 (439 endpoints)
+     - +9.7
+     - 1,530
+   * - global routing
+     - +3.7
+     - +6.6
+     - 3
+   * - ECO (extracted wires)
+     - +1.1
+     - +4.1
+     - 1
+
+The other five scenes added three cells between them. The ECO's one buffer
+was enough to send the tile through the router again, since the router
+cannot add a net to a routed block. With the old wires left in place it laid
+every net a second time over them (479,831 markers on a trial copy), so the
+ECO route removes every signal wire and lays the tile again from the guides.
+That took 5 minutes here and ended with no violation.
+
+A full route moves every wire, and setup at SS came out 12 ps below what the
+ECO session measured before it (+16.5 ps), while hold at FF kept +2.9 ps.
+
+.. list-table:: Sign-off, tile_route_3 (SIGNOFF PASS, 28 checks)
+   :header-rows: 1
+
+   * - Figure
+     - tile_route_2
+     - tile_route_3
+   * - setup slack, func SS / TT / FF (ps)
+     - +12.3 / +68.7 / +98.9
+     - +4.5 / +76.0 / +104.5
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +16.9 / +11.9 / -0.98
+     - +17.8 / +11.4 / +2.9
+   * - router violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - clock skew, latency at SS (ps)
+     - 39.0, 212.8
+     - 38.8, 212.8
+   * - static IR drop
+     - 0.46%
+     - 0.44% (3.09 mV)
+   * - power (mW, tile bench)
+     - 16.09
+     - 16.09
+   * - placed cells, utilization
+     - 20,006, 69.6%
+     - 19,997, 69.6%
+
+The tile views for the top were written from this database, one corner a
+session.
