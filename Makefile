@@ -87,9 +87,18 @@ endef
 # the setup that their hold buffers may cost.
 REPAIR_SCENES := ff:func:hold ff:shift:hold tt:func:hold tt:shift:hold ss:shift:hold ss:func:setup+hold
 
+# The ECO's last round swaps Vt flavours only, so that it needs no routing.
+REPAIR_SWAP_SCENES := ss:func:slew+setup ff:func:slew+hold ff:shift:hold tt:func:slew+hold tt:shift:hold \
+  ss:shift:hold ss:func:hold
+
 define repair
 $(foreach scene,$(REPAIR_SCENES),
 	$$(call run,$(1),$(2)_$(subst +,_,$(subst :,_,$(scene))),$(5) REPAIR_DB=$(3) REPAIR_SCENE=$(scene) REPAIR_PARASITICS=$(4) REPAIR_LABEL=$(2)_$(subst +,_,$(subst :,_,$(scene))),$(OPENROAD) -exit -no_init flow/repair.tcl))
+endef
+
+define swap
+$(foreach scene,$(REPAIR_SWAP_SCENES),
+	$$(call run,$(1),$(2)_$(subst +,_,$(subst :,_,$(scene))),$(4) REPAIR_DB=$(3) REPAIR_SCENE=$(scene) REPAIR_LABEL=$(2)_$(subst +,_,$(subst :,_,$(scene))),$(OPENROAD) -exit -no_init flow/eco_swap.tcl))
 endef
 
 # CONTENT STAMPS
@@ -118,7 +127,7 @@ $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl
 $$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl flow/repair.tcl $$($(1)_MODE_SDCS) $$($(1)_CTS_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_1_grt.stamp,flow/common.tcl flow/global_route.tcl flow/repair.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_2_route.stamp,flow/common.tcl flow/detail_route.tcl,$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/5_3_eco.stamp,flow/common.tcl flow/repair.tcl flow/eco_route.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE) $$($(1)_ECO) $(REPAIR_SCENES)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/5_3_eco.stamp,flow/common.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_swap.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE) $$($(1)_ECO) $(REPAIR_SCENES) $(REPAIR_SWAP_SCENES)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/6_final.stamp,flow/common.tcl flow/final.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $(FILL_CELLS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/gds.stamp,flow/gds.py,$(CELL_GDS) $$($(1)_GDS_FILES) $(KLAYOUT_TECH)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE) $$($(1)_VIEW)))
@@ -148,11 +157,14 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_2_route.s
 
 # ECO
 # The routed database is timed with its own extracted wires, one corner and
-# mode a session, and what is left is repaired and routed again.
+# mode a session, and what is left is repaired and routed again. Routing
+# again moves every wire by a few picoseconds, so a last round mends what
+# that left with Vt swaps alone.
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_3_eco.stamp
 	cp $$< $$@
 	$(call repair,$(1),5_3_eco,$$@,extracted,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO))
 	$$(call run,$(1),5_3_eco_route,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/eco_route.tcl)
+	$(call swap,$(1),5_3_swap,$$@,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO))
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/6_final.stamp
 	$$(call run,$(1),6_final,$$($(1)_LAYOUT_ENV) FILL_CELLS="$(FILL_CELLS)",$(OPENROAD) -exit -no_init flow/final.tcl)

@@ -2,12 +2,50 @@ source flow/common.tcl
 read_checkpoint $::env(LEVEL_DIR)/5_3_eco.odb
 set reports $::env(LEVEL_DIR)/reports
 
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# ELECTRICAL REPAIR
+# Slew and capacitance are repaired on the extracted wires of both corners
+# before the block is laid again. A hold buffer or a repeater left in a
+# channel after routing drove up to 392 ps of slew into post at SS.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(LEVEL_DIR)/5_3_eco_route.spef
+write_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+file delete $spef
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend moved $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+puts "eco: repair_design changed [llength $moved] cells"
+
 # WIRES
 # The router cannot add nets to a routed block: with the old wires in place it
 # laid every net again over them. Where the repair sessions changed a net,
 # every signal wire goes, and the router lays the block again along the
 # guides, which those sessions updated for the nets that they changed.
-set block [ord::get_db_block]
 set open_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -16,7 +54,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $open_nets] nets to lay again"
-if {![llength $open_nets]} {
+if {![llength $open_nets] && ![llength $moved]} {
   write_db $::env(LEVEL_DIR)/5_3_eco.odb
   exit
 }

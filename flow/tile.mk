@@ -43,8 +43,9 @@ idg_tile_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5
 
 # ECO
 # The routed database keeps a few picoseconds for the wires that the repair
-# lays again.
-idg_tile_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3
+# lays again, and the swap round that follows keeps one or two for the
+# difference between extractions.
+idg_tile_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3 SWAP_SETUP_MARGIN=2 SWAP_HOLD_MARGIN=1
 idg_tile_GDS_FILES :=
 idg_tile_GDS_EMPTY :=
 idg_tile_MACRO_LEF_FILES :=

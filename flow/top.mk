@@ -4,7 +4,7 @@ idg_top_RTL := rtl/clock_gate.sv rtl/clock_div.sv rtl/sync_reset.sv \
   rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/axil_regs.sv rtl/vis_in.sv \
   rtl/scr_in.sv rtl/feeder.sv rtl/post.sv rtl/drain.sv rtl/idg_top.sv
 idg_top_SDC := constraints/idg_top.func.sdc
-idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/return_bus.tcl
+idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
 
 # MACROS
 # The tile enters as its placed abstract and one timing view a corner. The
@@ -87,8 +87,9 @@ idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_I
 
 # ECO
 # The routed database keeps a few picoseconds for the wires that the repair
-# lays again.
-idg_top_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3
+# lays again, and the swap round that follows keeps one or two for the
+# difference between extractions.
+idg_top_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3 SWAP_SETUP_MARGIN=2 SWAP_HOLD_MARGIN=1
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
