@@ -614,17 +614,20 @@ eight hold buffers. The bus meets setup and hold at both corners in both
 modes, so this placement does not fail sign-off, but it leaves the second
 stage without its purpose.
 
-The top floorplan therefore holds ``ret_post_*`` and ``u_ret_post_gate`` in an
-inclusive region in the strip between the SRAM band and row 1 (y 88 to 102
-um), over the gap between the two screen pairs (x 150 to 170 um). From the
-middle of that box the address and enable pins of all four screen SRAMs (x
-123.6 to 197.1 um, y 81 to 86 um) and ``u_post.u_gate1`` lie within about 50
-um. The hop from ``ret_west`` then carries about 220 um from register to
-register. Today the path from ``ret_post_parity_q`` over the same distance,
-with its address logic, arrives 432 ps after its launch clock at SS, so the
-moved hop should keep well over 300 ps of setup slack (estimate). The hold of
-the short hop from ``ret_post`` into ``post`` must be checked again in the
-flat timing run.
+We tried the placement that the second stage was meant to have. Its flops
+and clock gate were fixed in the strip between the SRAM band and row 1, over
+the gap between the two screen pairs (x 154 to 166 um, y 88 to 102 um), in
+run top_route_4. The scan chains are stitched by location, and chain 19 then
+ended in that strip, about 160 um from ``scan_out[19]`` on the west edge. That
+output missed setup by 67 ps at SS after global routing, and repair could not
+close it, so the run was stopped before detailed routing and the placement
+withdrawn. Moving the stage needs the chain ends kept near the west edge
+first.
+
+The stage therefore stays where the placer puts it. The bus meets setup and
+hold at both corners in both modes with the figures above, and the short hop
+into ``post`` is held by its hold buffers. The flat timing run reports every
+hop of the bus, so a later placement that breaks it is seen there.
 
 SLVT share
 ----------

@@ -158,6 +158,33 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 0
      - 82,122 (die)
+   * - tile_route_3
+     - tile
+     - GDS, sign-off
+     - +4.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 4,480 (die)
+   * - top_route_3
+     - top
+     - GDS, sign-off
+     - +10.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 82,122 (die)
+   * - top_route_4
+     - top
+     - ECO (stopped)
+     - -67.1 (global routing)
+     - not kept
+     - not kept
+     - 0
+     - n/a
+     - 82,122 (die)
 
 Records:
 

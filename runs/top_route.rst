@@ -212,3 +212,114 @@ hops inside ``post`` and on the AXI4-Lite write data, which the flow's hold
 repair, run with SS and FF in one session, did not reach. The 105 ``post``
 clock pins with 203 ps of slew at TT hang on leaves that the 30 um cluster
 limit did not shorten. Not checked: antennas (the kit has no rules).
+
+top_route_3
+-----------
+
+The top was built again from synthesis on the views of tile_route_3, with
+three changes. Hold is repaired in one session for each corner and mode
+after the tree and after global routing, and by the new ECO stage on the
+routed database (see tile_route_3). The top's own tree changed in
+``flow/top/cts_after.tcl``:
+
+- The tree builder forms sink clusters only on nets of about 200 sinks and
+  more, so each of post's gated branches (69 to 149 sinks) had leaves driving
+  registers up to 118 um apart. Every leaf net is now regrouped in 30 um
+  squares of at most 24 sinks, clock gates included.
+- The eight tile clock pins leave the clock net during the tree, as the SRAMs
+  do, and hang on a spine of seven BUFx12 along the channel between the rows.
+- The top's branches get delay buffers up to the tile pin arrival plus the
+  tile view's clock-tree path (217.8 ps at SS), measured after the root wire
+  is buffered.
+
+At the tree stage (one corner a session, estimated wires) no clock pin was
+over 60 ps at TT, and the spread of the top's registers and SRAMs against
+the tiles' registers fell from 135.4 to 69.2 ps at SS and from 103.7 to
+53.8 ps at FF.
+
+Hold repair one scene a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Hold before (ps)
+     - Hold after (ps)
+     - Cells added
+   * - tree, FF func
+     - -39.9 (1,113 endpoints)
+     - +7.7
+     - 2,367
+   * - tree, FF shift
+     - -38.0 (55 endpoints)
+     - +10.0
+     - 325
+   * - global routing, FF func
+     - -14.2 (106 endpoints)
+     - +5.1
+     - 229
+   * - ECO, FF func
+     - -19.0 (41 endpoints)
+     - +3.0
+     - 78
+   * - ECO, FF shift
+     - -13.5 (23 endpoints)
+     - +3.0
+     - 98
+
+The slow functional session after the tree found setup at -74.6 ps on 26
+endpoints, which the fast sessions' hold buffers had cost, and repaired it to
++13.5 ps. After the ECO's second route the detailed router again ended with
+no violation.
+
+.. list-table:: Sign-off, top_route_3
+   :header-rows: 1
+
+   * - Figure
+     - top_route_2
+     - top_route_3
+   * - setup, func, SS / TT / FF (ps)
+     - -20.0 / +147.2 / +193.4
+     - +10.3 / +148.9 / +198.5
+   * - hold, func and shift, SS / TT / FF (ps)
+     - -24.4 / -21.9 / -23.2
+     - +4.0 / +4.9 / +3.5
+   * - top clock skew, latency at SS (ps)
+     - 124.5, 438.8
+     - 55.9, 499.3
+   * - clock slew at TT
+     - 203.1 ps on 105 pins
+     - 36.0 ps worst (PASS)
+   * - electrical
+     - PASS
+     - FAIL, signal slew on 5 pins at SS and 13 at FF in ``post``
+   * - routing, drc, lvs
+     - PASS
+     - PASS (router 0, drc 172 of 858 windows)
+   * - static IR drop
+     - 0.74%
+     - 1.54% (10.8 mV)
+   * - power
+     - 196.9 mW
+     - 197.3 mW
+
+The slew misses are new. ``u_post.r_re3[23]`` in the strip below row 1 drives
+its scan hop to ``u_post.r_re3[22]`` 72 um away in the spine channel (392 ps
+at SS), and a scan-enable repeater that repair placed in the channel drives
+24 flops in the strip (328 ps at FF). The flow repaired slew only at global
+routing, before the hold buffers of the later sessions and before the ECO's
+second route. A check with the flow's own extraction also found one endpoint
+at -0.1 ps of hold at FF in shift, where sign-off read +3.5 ps: the second
+route had moved it by 3.1 ps. Both led to the ECO changes of top_route_5.
+
+top_route_4
+-----------
+
+A trial of the return-bus placement planned for the second stage, on the flow
+of top_route_3: ``ret_post_*`` and ``u_ret_post_gate`` were fixed in the strip
+between the SRAM band and row 1 over the gap between the screen pairs
+(global placement diverged with a region, GPL-0304, so the cells were fixed
+row by row). Scan chain 19 then ended there, and ``scan_out[19]`` missed setup
+by 67 ps at SS after global routing, which repair could not close. The run
+was stopped in its ECO and the placement withdrawn (see the plan, section
+Return bus).
