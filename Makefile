@@ -163,7 +163,7 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_2_route.s
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_3_eco.stamp
 	cp $$< $$@
 	$(call repair,$(1),5_3_eco,$$@,extracted,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO))
-	$$(call run,$(1),5_3_eco_route,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE),$(OPENROAD) -exit -no_init flow/eco_route.tcl)
+	$$(call run,$(1),5_3_eco_route,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO),$(OPENROAD) -exit -no_init flow/eco_route.tcl)
 	$(call swap,$(1),5_3_swap,$$@,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO))
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef &: $(BUILD)/$(1)/5_3_eco.odb $(BUILD)/$(1)/6_final.stamp

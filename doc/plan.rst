@@ -180,25 +180,31 @@ Clock gates are placed by the ``clock_gate`` wrapper wherever a register group
 has an enable.
 
 The tree is built by OpenROAD's tree builder at both levels, with a BUFx12
-root, BUFx4 to BUFx12 branches and M5 wire estimates. At the top the tree
-builder puts the eight tile clock pins, which all lie on the spine channel,
-on its macro tree, and balances the top's own registers against the tiles'
-inner registers through the insertion delay of the tile's timing view. Three
-steps of our own surround it:
+root, BUFx4 to BUFx12 branches and M5 wire estimates. At the top, steps of
+our own surround it:
 
-- The SRAM clock pins leave the clock net before the tree is built, because
-  the tree builder would put them on the macro tree with the tiles.
+- The SRAM and tile clock pins leave the clock net before the tree is built.
+  The tree builder would put them on one macro tree and clock the SRAMs well
+  before the registers that they talk to.
 - ``axil_clk`` is not defined while the tree is built, so that the
   ``clock_div`` gate is balanced like every other gated branch. With the
   generated clock defined, the tree builder delayed its branch by about
   500 ps through a string of twenty delay buffers.
-- After the tree, every SRAM and every register at a stream or AXI4-Lite port
-  that lies more than 20 ps from the mean arrival of those registers is
-  moved. A register on the free branch moves to a nearby leaf whose
-  registers arrive within 20 ps of the mean, and an SRAM, or a late register
-  with no such leaf, gets one to three buffers of its own from the point of
-  its branch that comes nearest the mean. Registers behind a clock gate are
-  not moved.
+- After the tree, the sinks of every leaf net are regrouped in 30 um squares
+  of at most 24, clock gates included. The tree builder forms sink clusters
+  only on nets of about 200 sinks and more, so post's gated branches had
+  leaves driving registers up to 118 um apart.
+- The eight tile clock pins hang on a spine of seven BUFx12 along the channel
+  between the rows, one buffer for each pair of tiles.
+- Every branch of the top's own tree gets delay buffers up to the later of
+  its latest leaf and the tile pin arrival plus the clock-tree path of the
+  tile's timing view, so that the top's registers and SRAMs are balanced to
+  the tiles' inner registers. The delay shared by all leaves of a branch is
+  added once, ahead of the branch.
+- Every SRAM and every register at a stream or AXI4-Lite port that lies more
+  than 20 ps from the mean arrival of those registers is then moved to a
+  leaf that arrives within 20 ps of it, or gets one to three buffers of its
+  own.
 
 Scan
 ----

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # ELECTRICAL REPAIR
 # Slew and capacitance are repaired on the extracted wires of both corners
 # before the block is laid again. A hold buffer or a repeater left in a
-# channel after routing drove up to 392 ps of slew into post at SS.
+# channel after routing drove up to 392 ps of slew into post at SS. A level
+# may ask for a margin, since the second route moves every wire again.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(LEVEL_DIR)/5_3_eco_route.spef
 write_spef $spef
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [env_value ECO_SLEW_MARGIN 0]
 set moved {}
 set locked {}
 foreach inst [$block getInsts] {

@@ -88,8 +88,9 @@ idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_I
 # ECO
 # The routed database keeps a few picoseconds for the wires that the repair
 # lays again, and the swap round that follows keeps one or two for the
-# difference between extractions.
-idg_top_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3 SWAP_SETUP_MARGIN=2 SWAP_HOLD_MARGIN=1
+# difference between extractions. Slew is repaired with 10% to spare before
+# the second route, which left 12 scan-enable pins of post at 325 ps at FF.
+idg_top_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3 SWAP_SETUP_MARGIN=2 SWAP_HOLD_MARGIN=1 ECO_SLEW_MARGIN=10
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
