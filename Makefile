@@ -127,7 +127,7 @@ $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl
 $$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl flow/repair.tcl $$($(1)_MODE_SDCS) $$($(1)_CTS_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_1_grt.stamp,flow/common.tcl flow/global_route.tcl flow/repair.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_2_route.stamp,flow/common.tcl flow/detail_route.tcl,$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/5_3_eco.stamp,flow/common.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_swap.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE) $$($(1)_ECO) $(REPAIR_SCENES) $(REPAIR_SWAP_SCENES)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/5_3_eco.stamp,flow/common.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/extract.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE) $$($(1)_ECO) $(REPAIR_SCENES) $(REPAIR_SWAP_SCENES)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/6_final.stamp,flow/common.tcl flow/final.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $(FILL_CELLS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/gds.stamp,flow/gds.py,$(CELL_GDS) $$($(1)_GDS_FILES) $(KLAYOUT_TECH)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE) $$($(1)_VIEW)))

@@ -11,9 +11,9 @@ set block [ord::get_db_block]
 # before the block is laid again. A hold buffer or a repeater left in a
 # channel after routing drove up to 392 ps of slew into post at SS. A level
 # may ask for a margin, since the second route moves every wire again.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set spef $::env(LEVEL_DIR)/5_3_eco_route.spef
-write_spef $spef
+exec env EXTRACT_DB=$::env(LEVEL_DIR)/5_3_eco.odb EXTRACT_SPEF=$spef openroad -exit -no_init flow/extract.tcl \
+  >& $::env(LEVEL_DIR)/logs/5_3_eco_route_extract.log
 read_spef -corner ss $spef
 read_spef -corner ff $spef
 file delete $spef
@@ -44,9 +44,11 @@ puts "eco: repair_design changed [llength $moved] cells"
 
 # WIRES
 # The router cannot add nets to a routed block: with the old wires in place it
-# laid every net again over them. Where the repair sessions changed a net,
-# every signal wire goes, and the router lays the block again along the
-# guides, which those sessions updated for the nets that they changed.
+# laid every net again over them. So every signal wire goes, and the router
+# lays the block again along the guides, which the repair sessions updated
+# for the nets that they changed. It does so even where no net changed,
+# because those sessions extract in the session that writes the database,
+# which drops the router's patches.
 set open_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
@@ -55,10 +57,6 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $open_nets] nets to lay again"
-if {![llength $open_nets] && ![llength $moved]} {
-  write_db $::env(LEVEL_DIR)/5_3_eco.odb
-  exit
-}
 
 set unguided {}
 foreach net [$block getNets] {

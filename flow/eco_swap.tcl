@@ -21,9 +21,12 @@ set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL).$mode.sdc
 read_wire_models
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The parasitics come from a session of its own (flow/extract.tcl), since
+# extraction here would drop the router's patches from the database that this
+# session writes.
 set spef $::env(LEVEL_DIR)/${label}.spef
-write_spef $spef
+exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef openroad -exit -no_init flow/extract.tcl \
+  >& $::env(LEVEL_DIR)/logs/${label}_extract.log
 read_spef $spef
 file delete $spef
 
