@@ -185,6 +185,24 @@ so every figure that crosses a macro is an estimate.
      - 0
      - n/a
      - 82,122 (die)
+   * - tile_route_4
+     - tile
+     - GDS, sign-off
+     - +4.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 4,480 (die)
+   * - top_route_5
+     - top
+     - GDS, sign-off
+     - +9.8
+     - 0
+     - -1.7
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 

@@ -197,3 +197,52 @@ ECO session measured before it (+16.5 ps), while hold at FF kept +2.9 ps.
 
 The tile views for the top were written from this database, one corner a
 session.
+
+tile_route_4
+------------
+
+The tile was built again from an empty build folder on the flow of commit
+0c87ba4, which adds to the ECO stage of tile_route_3 an electrical repair
+before the second route and a last round of Vt swaps (one scene a session,
+footprints kept, so that the wires stay). Every stage up to the ECO's
+repair sessions gave the figures of tile_route_3 to the picosecond (FF func
+hold -39.8, +9.7 ps after 1,530 buffers at the tree; +1.1 to +4.1 ps with one
+buffer in the ECO), and the electrical repair and the swap round changed no
+cell.
+
+Its first sign-off run failed routing, DRC and LVS: 8,032 M2 minimum-area
+markers, 13,498 missing V1 enclosures and one database wire missing from the
+GDS, with the tool's note that no wire had a patch. The swap sessions
+extracted parasitics in the session that then wrote the database, and
+extraction drops the router's patches, the fault that the final stage had
+already been cleared of. Extraction in the ECO now runs in a session of its
+own (``flow/extract.tcl``) that reads the database and writes only the SPEF,
+and the ECO route lays the block again even where no net changed, since the
+repair sessions still extract in the session that writes. Rebuilt from the
+ECO stage (the route took 750 s), the tile's LEF and its three Liberty views
+came out byte for byte as before, and sign-off passed:
+
+.. list-table:: Sign-off, tile_route_4 (SIGNOFF PASS, 27 checks)
+   :header-rows: 1
+
+   * - Figure
+     - tile_route_4
+   * - setup slack, func SS / TT / FF (ps)
+     - +4.5 / +76.0 / +104.5
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +17.8 / +11.4 / +2.9
+   * - setup slack, shift SS (ps)
+     - +3,106
+   * - router violations, DRC
+     - 0, PASS (36 of 49 windows)
+   * - clock skew, latency at SS, clock slew at TT (ps)
+     - 38.8, 212.8, 20.4
+   * - static IR drop
+     - 0.44% (3.09 mV)
+   * - power (mW, tile bench at TT)
+     - 16.09
+   * - utilization
+     - 69.6%
+
+``make check-scan-tile`` shifted both chains (1,210 and 1,211 flops) on this
+database.

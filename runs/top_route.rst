@@ -323,3 +323,115 @@ row by row). Scan chain 19 then ended there, and ``scan_out[19]`` missed setup
 by 67 ps at SS after global routing, which repair could not close. The run
 was stopped in its ECO and the placement withdrawn (see the plan, section
 Return bus).
+
+top_route_5
+-----------
+
+The top was built again from an empty build folder on the views of
+tile_route_4 (byte for byte those of tile_route_3), with the ECO of commit
+0c87ba4 and the extraction fix of tile_route_4. The ECO's route repairs slew
+and capacitance on the extracted wires of both corners first, with 10% of
+slew margin at the top, since the second route moves every wire again; a
+last round of Vt swaps, one scene a session, then mends what that route
+left. The stages up to the ECO's repair sessions gave the figures of
+top_route_3 (``reports/*_hold.txt`` of each scene):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Hold before (ps)
+     - Hold after (ps)
+     - Cells added
+   * - tree, FF func
+     - -39.9 (1,113 endpoints)
+     - +7.7
+     - 2,367
+   * - tree, FF shift
+     - -38.0 (55 endpoints)
+     - +10.0
+     - 325
+   * - global routing, FF func
+     - -14.2 (106 endpoints)
+     - +5.1
+     - 229
+   * - global routing, FF shift
+     - -1.0 (4 endpoints)
+     - +5.1
+     - 20
+   * - ECO, FF func
+     - -19.0 (41 endpoints)
+     - +3.0
+     - 78
+   * - ECO, FF shift
+     - -13.5 (23 endpoints)
+     - +3.0
+     - 98
+   * - swap round, FF func (after the second route)
+     - -5.4 (8 endpoints)
+     - -1.7 (2 endpoints)
+     - 9 swaps
+
+The ECO route's electrical repair found 6 slew misses, resized one cell and
+added 6 buffers; the second route (1,107 s) ended with no violation. After
+it the flow's own extraction still read 16 pins over the FF slew limit, and
+the swap round left 15.
+
+The sign-off run on this database passed placement, size, structure, grid,
+design, equiv, parasitics, crossings, corners, bench, macros, coverage,
+gatesim, constrained, exceptions, sdc, power, routing, lvs, ir, rtl, drc
+(3 of 3 items), mutants, levels (the tile at SIGNOFF PASS) and goals, and
+failed on two classes:
+
+- electrical, slew at FF (func and shift): 15 scan-enable pins of
+  ``u_post.r_re3`` and ``u_post.r_im3`` at up to 326.6 ps, against 320 ps.
+  Their 24 loads sit in the strip below row 1 near (84 to 93, 100) um, and
+  the leaf repeater that drives them, ``wire8495`` (BUFx16f, added by the
+  ECO's repair in place of ``wire8051``), stands in the spine channel at
+  (104.5, 172.8) um, 72 um north of them. The repair re-buffered the net at
+  its driver's end, so the long wire into the strip stayed.
+- hold at FF (func and shift): -1.7 ps on 2 endpoints, worst
+  ``u_post.r_im2[16]`` to ``u_post.r_im2[17]`` (a scan hop), which the
+  swap round reduced from -5.4 ps but could not close with Vt swaps alone.
+
+The clock slew at TT and the top's level, earlier open items, passed, so
+their pending rows go.
+
+.. list-table:: Sign-off and flat timing, top_route_5
+   :header-rows: 1
+
+   * - Figure
+     - top_route_3
+     - top_route_5
+   * - setup, func, SS / TT / FF (ps)
+     - +10.3 / +148.9 / +198.5
+     - +9.8 / +148.1 / +197.4
+   * - hold, func and shift, SS / TT / FF (ps)
+     - +4.0 / +4.9 / +3.5
+     - +2.2 / +3.7 / -1.7 (2 endpoints)
+   * - top clock skew, latency at SS, clock slew at TT (ps)
+     - 55.9, 499.3, 36.0
+     - 67.7, 500.7, 35.5
+   * - electrical
+     - FAIL, 5 pins at SS and 13 at FF
+     - FAIL, 15 pins at FF (326.6 ps), none at SS
+   * - static IR drop, power
+     - 1.54%, 197.3 mW
+     - 1.54% (10.8 mV), 197.3 mW
+   * - flat timing, setup SS / hold SS / hold FF (ps)
+     - not run
+     - +13.2 / +2.2 / -1.7 (the same 2 endpoints)
+   * - flat skew SS / FF, tile insertion at SS (ps)
+     - not run
+     - 74.0 / 65.6, 235.3 to 235.5
+
+Flat timing (``make flat-timing``, both modes) gave every chain hop a
+positive hold slack at FF: feeder to ``u_tile0`` +57.4 ps, tile to tile
++81.1, the U-turn +146.0, the return hops +60.5 and +83.2, the last tile into
+``post`` +8.4 and the return-bus stages +7.9 ps; the tile-to-tile skew
+measured on the hops was at most 8.2 ps at FF. Skew and insertion delay now
+meet their limits of 100 and 350 ps.
+
+The next step is a load-side split in the ECO: for a net whose extracted
+slew misses, a buffer at the centre of its loads, placed before the second
+route, and a hold buffer for the two scan hops.
