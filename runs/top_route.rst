@@ -395,7 +395,9 @@ failed on two classes:
   swap round reduced from -5.4 ps but could not close with Vt swaps alone.
 
 The clock slew at TT and the top's level, earlier open items, passed, so
-their pending rows go.
+their pending rows go. With the two misses listed as pending, a second run
+with ``--record`` gave SIGNOFF OPEN (27 checks passed; slack and electrical
+open) and wrote its figures to ``signoff.csv``.
 
 .. list-table:: Sign-off and flat timing, top_route_5
    :header-rows: 1

@@ -4,7 +4,7 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 ![Routed idg_top](runs/idg_top.png)
 
-The design is **not signed off**, and release 1.0 has not been made. `idg_tile` signs off (SIGNOFF PASS, tile_route_4). `idg_top` passes every check but two: 15 scan-enable pins in `post` reach 326.6 ps of slew at FF (320 ps allowed), and two scan hops in `post` miss hold at FF by 1.7 ps. Flat timing across all eight tiles meets skew, insertion delay, setup and the chain hops, and misses only those two hold endpoints. The RTL is frozen (doc/plan.rst, section RTL freeze).
+The design is **not signed off**, and release 1.0 has not been made. `idg_tile` signs off (SIGNOFF PASS, tile_route_4). `idg_top` stands at SIGNOFF OPEN: every check passes but two, listed as pending: 15 scan-enable pins in `post` reach 326.6 ps of slew at FF (320 ps allowed), and two scan hops in `post` miss hold at FF by 1.7 ps. Flat timing across all eight tiles meets skew, insertion delay, setup and the chain hops, and misses only those two hold endpoints. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Figures come from the runs tile_route_4 and top_route_5 (`runs/README.rst`), bui
 | DRC | none | PASS at both levels (on the deck's sample of windows) | signoff drc |
 | Coverage | 90% of lines and branches | top 100% lines, 99.65% branches; tile 100% | signoff coverage, in CI |
 | Die outline | fixed at RTL freeze | tile 66.888 x 66.984 um, top 327.402 x 250.830 um | floorplan |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL (electrical, and hold listed as open) | signoff |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass; FF slew and FF hold open, as listed in `signoff/pending`) | tile_route_4, top_route_5, signoff |
 
 The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,346 cells, and one lane to 9,085, so `LANES` stays at 2, which is also the only choice that meets the throughput. The design is not padded to the estimate.
 
