@@ -95,6 +95,47 @@ proc swap_for_slew {} {
   puts "vt swaps for slew: $swapped"
 }
 
+# SETUP
+# On each failing path the logic cell with the longest delay that has a
+# faster flavour takes it, and the paths are timed again. The resizer's own
+# Vt-swap sequence is not used: on a routed database it crashed in the
+# global router's callback (signal 11), and with the router's incremental
+# mode opened it took the wires off the nets of the cells that it swapped.
+proc swap_for_setup {margin} {
+  set swapped 0
+  for {set round 0} {$round < 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set changed [dict create]
+    foreach path $paths {
+      set best ""
+      set longest -1
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set inst [get_cells -of_objects $pin]
+          set master [get_property $inst ref_name]
+          set delay [expr {$arrival - $previous}]
+          if {![sequential $master] && ![dict exists $changed [get_full_name $inst]]
+              && [other_flavour $master {R L SL}] ne "" && $delay > $longest} {
+            set best $inst
+            set longest $delay
+          }
+        }
+        set previous $arrival
+      }
+      if {$best eq ""} continue
+      replace_cell $best [other_flavour [get_property $best ref_name] {R L SL}]
+      dict set changed [get_full_name $best] 1
+    }
+    if {![dict size $changed]} break
+    incr swapped [dict size $changed]
+  }
+  puts "vt swaps for setup: $swapped"
+}
+
 # HOLD
 # On each failing path the logic cell nearest the endpoint that has a slower
 # flavour takes it, and the paths are timed again.
@@ -130,7 +171,7 @@ if {"slew" in $steps} {
   swap_for_slew
 }
 if {"setup" in $steps} {
-  repair_timing -setup -setup_margin $::env(SWAP_SETUP_MARGIN) -sequence vt_swap -skip_buffer_removal
+  swap_for_setup $::env(SWAP_SETUP_MARGIN)
 }
 if {"hold" in $steps} {
   swap_for_hold $::env(SWAP_HOLD_MARGIN)
