@@ -203,6 +203,33 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 0
      - 82,122 (die)
+   * - top_route_6
+     - top
+     - ECO (stopped)
+     - -32.5 (after the second route)
+     - not kept
+     - not kept
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - top_route_7
+     - top
+     - ECO (stopped)
+     - 3 setup endpoints failing at SS (after the second route)
+     - not kept
+     - not kept
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - top_route_8
+     - top
+     - GDS, sign-off
+     - +3.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 

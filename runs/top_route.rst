@@ -437,3 +437,113 @@ meet their limits of 100 and 350 ps.
 The next step is a load-side split in the ECO: for a net whose extracted
 slew misses, a buffer at the centre of its loads, placed before the second
 route, and a hold buffer for the two scan hops.
+
+top_route_6
+-----------
+
+The ECO of top_route_5 with two changes, on the same routed database
+(``5_2_route.odb`` of top_route_5):
+
+- ``flow/eco_split.tcl``, a session before the ECO's route. It extracts the
+  database in a session of its own, lists the load pins whose slew at SS or
+  FF is within 10% of the 320 ps limit, clusters them by net within 15 um,
+  and gives a cluster a repeater (BUFx4, LVT) at its centre when the cluster
+  lies more than 30 um from the driver and the repeater would take four loads
+  or more. A lone far load stays with repair_design, whose repeaters along a
+  long wire serve it better. On this database it found one net: ``net8049``,
+  24 scan-enable loads of ``post`` at (88.9, 100.6) um, 93.9 um (Manhattan)
+  from ``wire8051``; the repeater was legalised at (89.26, 100.44) um. The
+  strip around the loads is 1 to 19% full, so the repeater stays beside them.
+- The ECO's hold margin raised from 3 to 10 ps in every scene, because the
+  second route of top_route_5 took 8 endpoints at FF from +3.0 to -5.4 ps.
+
+The margin cost too much:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before (ps)
+     - After (ps)
+     - Cells added
+   * - ECO, FF func hold
+     - -19.0 (41 endpoints)
+     - +10.0
+     - 325
+   * - ECO, FF shift hold
+     - -4.8 (16 endpoints)
+     - +10.0
+     - 153
+   * - ECO, SS func setup
+     - -27.7 (19 endpoints)
+     - +7.4
+     - 0
+
+After the second route the swap round read setup at -32.5 ps at SS on 22
+endpoints (worst ``u_vis_in.header_error``), and the resizer's Vt-swap
+sequence (``repair_timing -sequence vt_swap``) stopped with signal 11 in the
+global router's callback (``grt::GlobalRouter::addDirtyNet`` from
+``dbInst::swapMaster``). The run stopped there; make deleted the ECO's
+database, so the path was not read further.
+
+top_route_7
+-----------
+
+The hold margin back at 3 ps, and one more FF session in the shift mode at
+10 ps (``idg_top_ECO_SCAN_HOLD_MARGIN``), after the SS setup session. The
+shift mode times every flop-to-flop path, the scan hops among them, and its
+setup has about 300 ps to spare at SS.
+
+- The ECO sessions gave the figures of top_route_5 (FF func hold -19.0 to
+  +3.0 ps with 78 cells, FF shift -13.5 to +3.0 with 98, SS setup +1.2 to
+  +14.0), and the shift session at 10 ps added 290 cells.
+- The split session found the same net and placed the same repeater.
+- After the second route (1,254 s, no violation) the swap round found 3 setup
+  misses at SS, and the resizer's Vt swap stopped with signal 11 again.
+
+The crash was then reproduced on the final database of top_route_5 with a
+setup margin of 20 ps (7 endpoints). With the global router's incremental
+mode opened first, the swap ran, but 20 nets of the swapped cells lost their
+wires (27,768 of 28,023 signal nets wired before, 27,748 after). The swap
+round now swaps for setup by a procedure of its own in ``flow/eco_swap.tcl``:
+on each failing path the logic cell with the longest delay that has a faster
+flavour takes it. On the same test it took setup from +13.5 to +20.0 ps with
+9 swaps, and every wire stayed (27,768 nets wired).
+
+top_route_8
+-----------
+
+The ECO of commit 31520a2 (the shift session at 10 ps, the split session and
+the swap round's own setup procedure), on the routed database of
+top_route_5. The sessions up to the second route repeated top_route_7 (the
+same cells, the same repeater at (89.26, 100.44) um). After the second route
+(1,832 s, with the run held to seven cores beside the release build; no
+violation) the swap round gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Before
+     - After
+   * - SS func, slew and setup
+     - setup -13.9 ps (3 endpoints), 1 slew pin
+     - setup +7.1 ps, no slew pin (1 swap for slew, 6 for setup)
+   * - FF func, slew and hold
+     - hold +8.4 ps, no slew pin
+     - unchanged
+   * - FF shift, hold
+     - hold +5.1 ps
+     - unchanged
+
+The sign-off run on this database passed every check that judges the top
+itself: slack, electrical, clocks, drc, lvs, routing and the rest, after the
+two pending rows were removed (their items no longer failed, and a pending
+row with nothing under it fails). Setup func SS / TT / FF +3.6 / +142.8 /
++196.7 ps, shift SS +293.4 ps; hold SS / TT / FF +17.0 / +15.1 / +8.4 ps in
+both modes; top skew 56.5 ps, latency 499.0 ps at SS, clock slew 36.4 ps at
+TT; 25,040 placed cells, utilization 65.7%. It failed levels and record for
+a reason of this run alone: the tile's GDS had been streamed again in this
+build folder, so no tile run had judged that file, and without the tile's
+own power the top's power read 68.5 mW in place of about 197 mW. The release
+build (``runs/release.rst``) signs both levels off from an empty folder.
