@@ -11,9 +11,11 @@ mode and at 200 MHz in scan shift. What is seen at the ports and registers is
 specified in *Vouvray-IDG interface*, and the floorplan, clocking and budgets
 in *Vouvray-IDG plan*.
 
-The block is not yet signed off. The figures below come from the routed runs
-tile_route_2 and top_route_2 and from checks made on their databases, and
-each one names its source.
+Both levels are signed off (SIGNOFF PASS, also with ``--release``). The
+figures below come from the release run, tile_route_5 and top_route_9, built
+by ``make signoff`` from an empty build folder at commit 31520a2 (release 1.0
+is commit 09a247f, with the same design and flow files), and from the checks
+made on those databases. Each one names its source.
 
 Outline and pins
 ================
@@ -32,17 +34,17 @@ and the abstracts.
    * - ``idg_top``
      - 327.402
      - 250.830
-     - top_route_2
+     - top_route_9
    * - ``idg_tile``
      - 66.888
      - 66.984
-     - tile_route_2
+     - tile_route_5
 
 Every signal pin of ``idg_top`` is a 0.4 um deep shape at the die edge. The
 north and east edges carry no pins. Offsets run from the west end of the
 south edge and from the south end of the west edge.
 
-.. list-table:: Pins of idg_top (top_route_2)
+.. list-table:: Pins of idg_top (top_route_9, pin order of the hand-off)
    :header-rows: 1
    :widths: 10 8 8 22 52
 
@@ -137,19 +139,20 @@ allows 2.5% at the top level and 0.5% inside each tile.
      - Run
    * - ``idg_top``
      - 2.5%
-     - 0.74% (5.2 mV)
-     - top_route_2, signoff ir
+     - 1.54% (10.8 mV)
+     - top_route_9, signoff ir
    * - ``idg_tile``
      - 0.5%
-     - 0.46% (3.2 mV)
-     - tile_route_2, signoff ir
+     - 0.44% (3.09 mV)
+     - tile_route_5, signoff ir
 
 The sign-off feeds each net over its M9 pins, which are the whole straps.
 Any drop in the bumps, the package or the chip's grid up to the straps is
 therefore outside the block's figure, and the chip must keep the straps at
-the supply. The bump pitch over the block is not fixed yet. It will be set
-from the static drop with bump pads as sources, which the release run will
-give.
+the supply. The block's figures do not set a bump pitch: sign-off was not
+run with bump pads as sources, so the chip's share of drop from its bumps to
+the straps must come from the chip's own analysis, within the 3% rail budget
+less the block's 1.54%.
 
 Clock
 =====
@@ -172,23 +175,22 @@ while the host uses the AXI4-Lite port or applies ``axil_rst_n``.
      - FF
      - Source
    * - ``clk`` to the block's clock sinks, view's clock-tree path
-     - 205 to 517 ps
-     - 234 to 348 ps
-     - top_route_2 views
+     - 256.8 to 505.3 ps
+     - 168.9 to 333.0 ps
+     - top_route_9 views
    * - tile insertion, from the first clock cell inside a tile to its
        latest register
-     - 236.3 to 249.0 ps
-     - 140.8 to 148.1 ps
-     - top_route_2, flat timing
+     - 235.3 to 235.5 ps
+     - 139.8 to 140.0 ps
+     - top_route_9, flat timing
    * - skew across the tiles and the top
-     - 136.5 ps
-     - 114.7 ps
-     - top_route_2, flat timing
+     - 62.2 ps
+     - 56.5 ps
+     - top_route_9, flat timing
 
 The clock sinks of the view include the tile clock pins, with each tile's
 own tree behind them, and the SRAM clock pins. The specification allows
-350 ps of tile insertion and 100 ps of skew, so the skew is an open item of
-the block.
+350 ps of tile insertion and 100 ps of skew, and both are met.
 
 Resets
 ======
@@ -310,7 +312,7 @@ Scan is full, with 20 chains at the top. Chain ``2t+c`` is chain ``c`` of
 shifts on ``clk`` with ``scan_en`` high, so there are no lockup latches, and
 every chain is non-inverting.
 
-.. list-table:: Chain lengths (check-scan on tile_route_2 and top_route_2)
+.. list-table:: Chain lengths (check-scan on tile_route_5 and top_route_9)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -388,7 +390,7 @@ clock to output of every stream, AXI4-Lite and scan output and the setup and
 hold of every stream and AXI4-Lite input. In the tile it compares every
 chain pin and ``scan_out``. The tolerance and its reason are given in
 *Vouvray-IDG plan*, section Hand-off views. The check also reports what a
-user of the views cannot see, and on tile_route_2 and top_route_2 it found
+user of the views cannot see, and on tile_route_5 and top_route_9 it found
 the following.
 
 - The Liberty views carry no OCV. The user's derates reach the clock to
@@ -413,20 +415,24 @@ the following.
      - top SS
      - top FF
    * - OCV on setup, at most
-     - 26.6
-     - 16.7
-     - 43.8
-     - 26.0
+     - 27.6
+     - 17.5
+     - 43.2
+     - 26.9
    * - OCV on hold, at most
-     - 19.7
+     - 19.3
      - 10.5
-     - 44.4
-     - 25.1
+     - 38.8
+     - 22.9
    * - clock to output above the early arrival, at most
      - 21.4
      - 10.8
-     - 134.2
-     - 101.8
+     - 177.5
+     - 145.4
+
+Every compared figure of the views lay within the 2 ps tolerance of its
+routed database: 1,222 at each corner of the tile and 1,494 at each corner
+of the top (``make handoff``, release run).
 
 Estimates from the SRAM models
 ==============================
@@ -437,11 +443,3 @@ at every corner. These figures rest on it and are estimates:
 - every arc of the ``idg_top`` views whose path starts or ends at an SRAM,
   among them the setup and hold of the stream inputs that write the banks;
 - the block's power and static drop, which take 4 mW for each SRAM.
-
-Figures from the release run
-============================
-
-The release run will give the bump pitch over the block, the sign-off
-figures of both levels and the views check of the released views. This note
-will then carry them in place of the figures of tile_route_2 and
-top_route_2.

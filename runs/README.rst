@@ -230,6 +230,24 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 0
      - 82,122 (die)
+   * - tile_route_5
+     - tile
+     - GDS, release
+     - +4.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 4,480 (die)
+   * - top_route_9
+     - top
+     - GDS, release
+     - +3.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 
@@ -244,6 +262,8 @@ Records:
 - ``top_route.rst``: the routed top, its router markers on the rotated row,
   the shifted M6 grid that removed them, and both runs' sign-off and flat
   timing figures.
+- ``release.rst``: the release run, tile_route_5 and top_route_9, with both
+  levels' verdicts and the own checks.
 - ``signoff.csv``: the figures that sign-off compares on its next run.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 

@@ -1,0 +1,119 @@
+Release 1.0
+===========
+
+Build
+-----
+
+``make THREADS=8 SIGNOFF_JOBS=14 signoff`` on a fresh clone of commit
+31520a2, with an empty build folder, took 10,290 s and ended with exit
+status 0. During the run, before the sign-off step, the clone was brought to
+commit 9f87bac, which only empties ``signoff/pending`` (the two rows of
+top_route_5 no longer failed on top_route_8, and a row with nothing under it
+fails). No flow or design file differs between the two commits. The run
+names are tile_route_5 and top_route_9.
+
+The top's final DEF and netlist are byte for byte those of top_route_8,
+built from the same flow on top_route_5's routed database; the tile's
+views and netlist are those of tile_route_4.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - idg_tile
+     - idg_top
+   * - ``make signoff`` (clean clone)
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run --release`` (commit 09a247f)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run --record`` (clean clone)
+     - SIGNOFF PASS, 26 checks; wrote ``signoff.csv``
+     - see below
+
+In the clone the command found no specification lock beside the checkout,
+so ``lock`` was not applicable there; the ``--release`` runs were made from
+the project's own checkout at commit 09a247f, on the same build folder, and
+passed it (2 of 2 items). ``signoff/pending`` is empty.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - tile_route_5
+     - top_route_9
+   * - setup, func, SS / TT / FF (ps)
+     - +4.5 / +76.0 / +104.5
+     - +3.6 / +142.8 / +196.7
+   * - setup, shift, SS (ps)
+     - +3,106.1
+     - +293.4
+   * - hold, func and shift, SS / TT / FF (ps)
+     - +17.8 / +11.4 / +2.9
+     - +17.0 / +15.1 / +8.4
+   * - TNS
+     - 0
+     - 0
+   * - clock skew, latency at SS, clock slew at TT (ps)
+     - 38.8, 212.8, 20.4
+     - 56.5, 499.0, 36.4
+   * - static IR drop
+     - 0.44% (3.09 mV)
+     - 1.54% (10.8 mV)
+   * - power
+     - 16.09 mW
+     - 197.3 mW (193.2 mW in tiles and SRAMs)
+   * - placed cells, utilization
+     - 19,997, 69.6%
+     - 25,040, 65.7%
+   * - router markers, DRC
+     - 0, PASS
+     - 0, PASS
+
+Own checks
+----------
+
+All from the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func SS
+     - PASS: setup +6.4 ps, hold +17.0 ps, skew 62.2 ps, tile insertion
+       235.3 to 235.5 ps
+   * - flat timing, func FF
+     - PASS: hold +4.5 ps, skew 56.5 ps, insertion 139.8 to 140.0 ps
+   * - flat timing, shift SS and FF
+     - PASS: setup +296.6 ps (SS), hold +17.0 ps (SS) and +4.2 ps (FF)
+   * - chain hops, hold at FF
+     - feeder +53.7, tile to tile +81.1, U-turn +146.0, return +60.5 and
+       +83.2, last tile into ``post`` +10.3, return bus +10.6 ps; tile-to-tile
+       skew 8.2 ps
+   * - check-floorplan
+     - PASS: tile starting utilization 57.91%; 393 stream pins west to east
+       as ``s_vis``, ``s_scr``, ``m_sg``; pin sides at both levels
+   * - check-slvt
+     - PASS: tile 7.4% (1,480 of 19,997), top 5.1% (1,283 of 25,040)
+   * - check-chain-pins
+     - PASS: 1,218 partner pairs within one track, 3,248 tile pins on top
+       tracks
+   * - check-scan-tile, check-scan-top
+     - PASS: 2 and 20 chains shifted, non-inverting, no chain ending on a
+       synchronizer's first stage
+   * - check-reset-x
+     - PASS: 7 checks at the tile and 14 at the top, every watched output
+       known after reset
+   * - check-faults
+     - PASS: each check failed on its broken input
+   * - handoff-files
+     - 24 files in ``build/handoff`` with ``MANIFEST.tsv``; pin order PASS at
+       both levels; views check PASS at SS and FF at both levels (1,222 and
+       1,494 figures within 2 ps)
+   * - handoff-faults
+     - PASS: pin order and views checks failed on their broken inputs

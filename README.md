@@ -4,47 +4,48 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 ![Routed idg_top](runs/idg_top.png)
 
-The design is **not signed off**, and release 1.0 has not been made. `idg_tile` signs off (SIGNOFF PASS, tile_route_4). `idg_top` stands at SIGNOFF OPEN: every check passes but two, listed as pending: 15 scan-enable pins in `post` reach 326.6 ps of slew at FF (320 ps allowed), and two scan hops in `post` miss hold at FF by 1.7 ps. Flat timing across all eight tiles meets skew, insertion delay, setup and the chain hops, and misses only those two hold endpoints. The RTL is frozen (doc/plan.rst, section RTL freeze).
+**Release 1.0 is commit 09a247f.** Both levels sign off: `signoff run --release` gave SIGNOFF PASS for `idg_tile` and `idg_top` on the build of the release run (`runs/release.rst`), and every own check passed. The design files and flow of that commit are those of commit 31520a2, from which `make signoff` built both levels from an empty build folder. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs tile_route_4 and top_route_5 (`runs/README.rst`), built from an empty build folder on the flow of commit 8007388, read by `signoff` (one corner at a time, extracted parasitics) and by `make flat-timing` across all eight tiles. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at FF. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
+Figures come from the release run: `make signoff` on a clean checkout of commit 31520a2 with an empty build folder (runs tile_route_5 and top_route_9 in `runs/README.rst`), read by `signoff` (one corner at a time, extracted parasitics) and by `make flat-timing` across all eight tiles. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at FF. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
 
 | Target | Specification | Measured | Run or check |
 | --- | --- | --- | --- |
-| Core clock, tile | 889 ps | setup +4.5 ps (SS), +76.0 (TT), +104.5 (FF); hold +17.8 / +11.4 / +2.9 ps, both modes | tile_route_4, signoff |
-| Core clock, top | 889 ps | setup +9.8 ps (SS), +148.1 (TT), +197.4 (FF); hold +2.2 (SS), +3.7 (TT), -1.7 ps at FF on 2 endpoints, both modes | top_route_5, signoff |
-| Flat timing, eight tiles and top | no violation | setup +13.2 ps (SS); hold +2.2 ps (SS), -1.7 ps (FF, the same 2 endpoints); every chain hop positive, worst the exit into `post` +8.4 ps at FF | top_route_5, flat-timing |
-| Stream ports | 355 ps in and out | in the SDC; port registers within sign-off's 37.0 ps of their mean | top_route_5, signoff clocks |
-| AXI4-Lite | 562.5 MHz, 890 ps | in the SDC, met for setup | top_route_2 |
-| Skew across tiles and top | 100 ps | 74.0 ps at SS, 65.6 ps at FF; inside a tile 38.8 ps; top's own registers 67.7 ps | flat-timing, signoff clocks |
+| Core clock, tile | 889 ps | setup +4.5 ps (SS), +76.0 (TT), +104.5 (FF), TNS 0; hold +17.8 / +11.4 / +2.9 ps, both modes | tile_route_5, signoff |
+| Core clock, top | 889 ps | setup +3.6 ps (SS), +142.8 (TT), +196.7 (FF), TNS 0; hold +17.0 / +15.1 / +8.4 ps, both modes | top_route_9, signoff |
+| Scan shift | 200 MHz | setup +3,106 ps (tile), +293.4 ps (top) at SS | tile_route_5, top_route_9, signoff |
+| Flat timing, eight tiles and top | no violation | setup +6.4 ps (SS); hold +17.0 ps (SS), +4.5 ps (FF func), +4.2 ps (FF shift); every chain hop positive, worst the exit into `post` +10.3 ps at FF | top_route_9, flat-timing |
+| Stream ports | 355 ps in and out | in the SDC; port registers 29.9 ps from their mean at most, within sign-off's limit | top_route_9, signoff clocks |
+| Skew across tiles and top | 100 ps | 62.2 ps at SS, 56.5 ps at FF; inside a tile 38.8 ps; top's own registers 56.5 ps | flat-timing, signoff clocks |
 | Tile insertion delay | 350 ps | 235.3 to 235.5 ps at SS | flat-timing |
-| Clock slew | 60 ps at TT | tile 20.4 ps, top 35.5 ps | signoff clocks |
-| SLVT share | at most 32% | tile 7.4% (1,480 of 19,997), top 5.2% (1,276 of 24,752) of standard cells, fill and taps left out | tile_route_4, top_route_5, check-slvt |
-| Chain pin offsets | within one track | every one of 3,248 tile pins on a top track, 1,218 partner pairs within one track | top_route_5, check-chain-pins |
-| Tile starting utilization | 58% | 57.91% | check_floorplan |
+| Clock slew | 60 ps at TT | tile 20.4 ps, top 36.4 ps | signoff clocks |
+| SLVT share | at most 32% | tile 7.4% (1,480 of 19,997), top 5.1% (1,283 of 25,040) of standard cells, fill and taps left out | check-slvt |
+| Chain pin offsets | within one track | every one of 3,248 tile pins on a top track, 1,218 partner pairs within one track | check-chain-pins |
+| Tile starting utilization | 58% | 57.91% | check-floorplan |
+| South-edge pin order | the data mover's order | 393 stream pins west to east as `s_vis`, `s_scr`, `m_sg` | check-floorplan |
 | Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.44% (3.09 mV), top 1.54% (10.8 mV) | signoff ir |
 | Power | | tile 16.09 mW on its own bench; top 197.3 mW, of which 193.2 mW in the tiles (each at its own run) and the SRAMs | signoff power |
 | Throughput | 16,384 cycles a pass | 16,384 | bench, workload run |
 | Cells | about 216,000 | 157,514 synthesized; 185,866 in the flat netlist | synthesis, flat-timing |
-| Router violations | none | 0 at both levels | tile_route_4, top_route_5 |
+| Router violations | none | 0 at both levels | signoff routing |
 | DRC | none | PASS at both levels (on the deck's sample of windows) | signoff drc |
 | Coverage | 90% of lines and branches | top 100% lines, 99.65% branches; tile 100% | signoff coverage, in CI |
 | Die outline | fixed at RTL freeze | tile 66.888 x 66.984 um, top 327.402 x 250.830 um | floorplan |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass; FF slew and FF hold open, as listed in `signoff/pending`) | tile_route_4, top_route_5, signoff |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release` | release run |
 
 The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,346 cells, and one lane to 9,085, so `LANES` stays at 2, which is also the only choice that meets the throughput. The design is not padded to the estimate.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, clean routing at both levels, coverage in CI, and the project's own checks listed below.
+Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, sign-off at both levels, flat timing, the own checks listed below, the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending` or above:
-- the top's slew at FF: 15 scan-enable pins of `u_post.r_re3` and `r_im3` at up to 326.6 ps, whose leaf repeater stands 72 um from its loads; the ECO's slew repair buffers the net at its driver's end (`runs/top_route.rst`, top_route_5);
-- the top's hold at FF: -1.7 ps on two scan hops in `post`, left by the ECO's second route;
-- of the own checks, flat timing, the tile's scan shift, the SLVT share and the chain pins were run on these databases; the top's scan shift, the four-state reset run, the fault checks and the hand-off were not, and the starting utilization row comes from an earlier run;
-- the release run (`make signoff` from an empty build folder, then `signoff run --release`) has not been made;
-- three mutant survivors at the top that change no port in any cycle (`runs/mutant_base.rst`).
+Open, or known weaknesses:
+- `signoff/pending` is empty; nothing is waived.
+- Three mutant survivors at the top change no port in any cycle (`runs/mutant_base.rst`).
+- Part of `post` lies in the channel between the tile rows, north of row 1, and part in the strip below it, so its clock leaves are long: two neighbouring scan flops of `post` are clocked 64 ps apart at FF. Their hop holds +8.4 ps only because the ECO keeps 10 ps on the shift mode's paths (`runs/top_route.rst`, top_route_5 to top_route_8).
+- The SRAM models are typical only, so every figure through a macro is an estimate.
+- In the release run the sign-off command found no specification lock beside the clean checkout, so its lock check was not applicable there; the `--release` runs, made from the project's own checkout on the same build, passed it.
 
 ## Building and testing
 
@@ -71,7 +72,7 @@ Other targets:
 | `make check-slvt`, `make check-chain-pins` | SLVT share and chain pin offsets on the final databases |
 | `make check-faults`, `make handoff-faults` | feed each own check a broken input, which it must fail |
 
-Where `signoff` measures nothing, these own checks stand in: flat timing with skew and insertion delay, the scan shift, the four-state reset run, the SLVT share, the chain pin offsets, and the tile's starting utilization and south-edge pin order (`scripts/check_floorplan.tcl`).
+Where `signoff` measures nothing, these own checks stand in: flat timing with skew and insertion delay, the scan shift, the four-state reset run, the SLVT share, the chain pin offsets, the tile's starting utilization and the top's south-edge pin order (`scripts/check_floorplan.tcl`).
 
 ## Layout of the repository
 
