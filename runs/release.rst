@@ -33,7 +33,7 @@ Sign-off
      - SIGNOFF PASS, 30 checks
    * - ``signoff run --record`` (clean clone)
      - SIGNOFF PASS, 26 checks; wrote ``signoff.csv``
-     - see below
+     - SIGNOFF PASS, 28 checks; wrote ``signoff.csv``
 
 In the clone the command found no specification lock beside the checkout,
 so ``lock`` was not applicable there; the ``--release`` runs were made from
