@@ -109,6 +109,10 @@ Placement and abutment
 - The block needs no halo of its own, because every pin lies at the die edge.
   The channels between the tiles (2 um in a row, 10.78 um between the rows
   and the 10 um U-turn column) are inside the outline.
+- In release 1.0 the channel between the tile rows is 10.78 um wide, above
+  the 10 um that the specification allows between abutting tiles, and it
+  holds standard cells of the top besides the clock spine (flops, a clock
+  gate and buffers of ``post`` and the return bus).
 - The pin order above holds for the block placed in R0.
 
 Power

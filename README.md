@@ -43,6 +43,7 @@ Closed: the specification (`doc/`), the bit-exact reference model (`model/`), th
 Open, or known weaknesses:
 - `signoff/pending` is empty; nothing is waived.
 - Three mutant survivors at the top change no port in any cycle (`runs/mutant_base.rst`).
+- The channel between the tile rows is 10.78 um wide in release 1.0, against the specification's 10 um for the channels between abutting tiles. Row 2 is raised from 8 um above row 1 to the next origin that is on the top's site rows and on the M4 and M6 tracks at once, a lattice of 8.64 um (`flow/top/floorplan.tcl`). No own check measured the channels, and the channel is not plain: besides the clock spine, the placer put flops, a clock gate and buffers of `post` and the return bus into it (doc/plan.rst, section Return bus).
 - Part of `post` lies in the channel between the tile rows, north of row 1, and part in the strip below it, so its clock leaves are long: two neighbouring scan flops of `post` are clocked 64 ps apart at FF. Their hop holds +8.4 ps only because the ECO keeps 10 ps on the shift mode's paths (`runs/top_route.rst`, top_route_5 to top_route_8).
 - The SRAM models are typical only, so every figure through a macro is an estimate.
 - In the release run the sign-off command found no specification lock beside the clean checkout, so its lock check was not applicable there; the `--release` runs, made from the project's own checkout on the same build, passed it.
