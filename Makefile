@@ -241,7 +241,7 @@ ci-tile: idg_tile-check
 signoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	$(MAKE) signoff-run
 
-OWN_CHECKS ?= flat-timing check-floorplan check-slvt check-chain-pins check-scan-tile check-scan-top check-reset-x check-faults handoff-files handoff-faults
+OWN_CHECKS ?= flat-timing check-floorplan check-slvt check-chain-pins check-channels check-scan-tile check-scan-top check-reset-x check-faults handoff-files handoff-faults
 
 signoff-run:
 	@status=0; \
@@ -299,8 +299,8 @@ CHECK_TOP_DB ?= $(BUILD)/idg_top/6_final.odb
 CHECK_TOOLS := OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR)
 CHECK_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 1
 
-.PHONY: check-own check-floorplan check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-faults
-check-own: check-floorplan check-reset-x check-slvt check-chain-pins check-scan
+.PHONY: check-own check-floorplan check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-channels check-faults
+check-own: check-floorplan check-reset-x check-slvt check-chain-pins check-channels check-scan
 
 # Starting utilization, pin sides and the south-edge order, and the placed
 # gates in each mode, on the placed databases of the same build.
@@ -330,6 +330,19 @@ check-slvt:
 check-chain-pins:
 	CHECK_DB=$(CHECK_TOP_DB) $(CHECK_OPENROAD) scripts/check_chain_pins.tcl
 
+# The channels between neighbouring tiles are at most 10 um wide and plain:
+# no standard cell but the buffers of the clock spine overlaps one. Taps,
+# fill and decap are listed apart. The spine's binary tree alone has seven
+# buffers. A database before the clock tree has no spine, so the count is
+# checked only when CHANNEL_SPINE_MIN is set.
+CHANNEL_SETTINGS := CHANNEL_MAX_UM=10 CHANNEL_TILE_MASTER=idg_tile CHANNEL_TILE_ROWS=2 \
+  CHANNEL_ALLOWED="clkbuf_spine_*" CHANNEL_REPORT_DIR=$(CHECKS_DIR)
+CHANNEL_SPINE_MIN ?= 7
+
+check-channels:
+	CHECK_DB=$(CHECK_TOP_DB) $(CHANNEL_SETTINGS) $(if $(CHANNEL_SPINE_MIN),CHANNEL_SPINE_MIN=$(CHANNEL_SPINE_MIN)) \
+	  $(CHECK_OPENROAD) scripts/check_channels.tcl
+
 # FAULTS
 # Each broken input is made from the current databases or RTL, and each check
 # must fail on it with the line that names the fault.
@@ -351,6 +364,9 @@ check-faults:
 	$(call expect_fail,slvt,CHECK_DB=$(FAULTS_DIR)/slvt.odb $(CHECK_OPENROAD) scripts/check_slvt.tcl,^FAIL slvt: .*limit)
 	CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/chain_pins.odb $(CHECK_OPENROAD) scripts/check_chain_pins_fault.tcl
 	$(call expect_fail,chain_pins,CHECK_DB=$(FAULTS_DIR)/chain_pins.odb $(CHECK_OPENROAD) scripts/check_chain_pins.tcl,^FAIL chain_pins partners)
+	CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/channels.odb $(CHECK_OPENROAD) scripts/check_channels_fault.tcl
+	$(call expect_fail,channel_width,CHECK_DB=$(FAULTS_DIR)/channels.odb $(CHANNEL_SETTINGS) CHANNEL_REPORT_DIR=$(FAULTS_DIR) $(CHECK_OPENROAD) scripts/check_channels.tcl,^FAIL channel_width +rows 1 and 2)
+	$(call expect_fail,channel_cells,CHECK_DB=$(FAULTS_DIR)/channels.odb $(CHANNEL_SETTINGS) CHANNEL_REPORT_DIR=$(FAULTS_DIR) $(CHECK_OPENROAD) scripts/check_channels.tcl,^FAIL channel_cell +[^ ]+ +SDFH)
 	sed '/m_sg_tlast <= 1.b0;/d' rtl/drain.sv > $(FAULTS_DIR)/drain.sv
 	! cmp -s rtl/drain.sv $(FAULTS_DIR)/drain.sv
 	$(call expect_fail,reset_x,RESET_X_OUT=$(FAULTS_DIR)/reset_x $(CHECK_TOOLS) scripts/reset_x.sh idg_top $(RESET_X_FAULT_RTL),^FAIL idg_top m_sg_tlast)

@@ -36,6 +36,18 @@ proc make_level_tracks {} {
   make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.020 -y_pitch 0.064
 }
 
+# LEGALIZATION
+# Where hard blockages close the channels between macros, a repeater placed
+# over a macro or a cell at a channel's edge can be farther from a free site
+# than the legalizer's default reach, and legalization fails (DPL-0036). Such
+# a level gives the reach in um (LEGALIZE_REACH_UM, x and y).
+if {[env_value LEGALIZE_REACH_UM ""] ne "" && [info commands detailed_placement] ne ""} {
+  rename detailed_placement detailed_placement_default
+  proc detailed_placement {args} {
+    detailed_placement_default -max_displacement $::env(LEGALIZE_REACH_UM) {*}$args
+  }
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) [env_list MACRO_LEFS]] {

@@ -22,6 +22,12 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
   -halo_width_x $::env(MACRO_ROW_HALO) -halo_width_y $::env(MACRO_ROW_HALO)
 
+# KEEP-OUTS
+# Hard blockages of a level come after the well ties, which they leave free.
+foreach script [env_list KEEPOUT_TCL] {
+  source $script
+}
+
 # POWER GRID
 source $::env(PDN_TCL)
 

@@ -4,7 +4,7 @@ idg_top_RTL := rtl/clock_gate.sv rtl/clock_div.sv rtl/sync_reset.sv \
   rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/axil_regs.sv rtl/vis_in.sv \
   rtl/scr_in.sv rtl/feeder.sv rtl/post.sv rtl/drain.sv rtl/idg_top.sv
 idg_top_SDC := constraints/idg_top.func.sdc
-idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/channels.tcl flow/top/pins.tcl flow/top/pdn.tcl
 
 # MACROS
 # The tile enters as its placed abstract and one timing view a corner. The
@@ -34,12 +34,17 @@ $(BUILD)/idg_top/1_synth.v: $(BUILD)/idg_tile/views.sha256
 # LAYOUT
 # Chains 0 to 15 belong to the tiles, so the top stitches its own flops
 # into chains 16 to 19.
+# Hard blockages close the channels between the tiles, so a repeater placed
+# over a tile can lie about 110 um from a free site in x (the west column)
+# and 75 um in y (the strip below row 1). Legalization moved one cell 89 um
+# in the first placement with closed channels.
 idg_top_LAYOUT := $(idg_top_MACROS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 \
-  FREE_PORTS=scan_en SCAN_ENABLE=scan_en SCAN_CHAINS=4 SCAN_FIRST_CHAIN=16
+  FREE_PORTS=scan_en SCAN_ENABLE=scan_en SCAN_CHAINS=4 SCAN_FIRST_CHAIN=16 LEGALIZE_REACH_UM="200 120" \
+  CHANNEL_BUFFER=BUFx4_ASAP7_75t_L
 
 # FLOORPLAN
-idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl PINS_TCL=flow/top/pins.tcl \
-  PDN_TCL=flow/top/pdn.tcl
+idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl KEEPOUT_TCL=flow/top/channels.tcl \
+  PINS_TCL=flow/top/pins.tcl PDN_TCL=flow/top/pdn.tcl
 
 # GLOBAL PLACEMENT
 # The top's cells fill a small part of the free area. A density of 0.6
@@ -70,7 +75,7 @@ idg_top-wires: $(BUILD)/idg_top/3_place.odb
 # along the channel between the rows, balanced to the registers through the
 # tile's insertion delay. The tree builder clusters sinks only on large nets,
 # so the leaves are regrouped within 30 um after the tree is built.
-idg_top_CTS_SCRIPTS := flow/top/cts_before.tcl flow/top/cts_after.tcl
+idg_top_CTS_SCRIPTS := flow/top/cts_before.tcl flow/top/cts_after.tcl flow/top/channels.tcl
 idg_top_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" SETUP_MARGIN=20 HOLD_MARGIN=10 \
   CTS_DETACH_MASTERS="fakeram* idg_tile" CTS_SPINE_MASTERS=idg_tile \

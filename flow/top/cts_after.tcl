@@ -219,6 +219,7 @@ puts "leaf nets: $moved_leaves leaf buffers moved to their registers, $split_cou
 # clocked together.
 set spine_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
 set spine_count 0
+
 proc spine_node {pairs y} {
   global spine_master spine_count
   set x [expr {([lindex $pairs 0 0] + [lindex $pairs end 0]) / 2}]
@@ -258,8 +259,34 @@ if {[llength $spine_pins]} {
     lappend pairs [list $x [dict get $columns $x]]
   }
   set spine_root [spine_node $pairs $spine_y]
-  [$spine_root findITerm A] connect [$block findNet [env_value CTS_ROOT_NET clk]]
-  puts "tile spine: [llength $spine_pins] pins in [llength $pairs] columns, $spine_count buffers"
+
+  # The root wire runs along the channel from its west end, where only the
+  # spine's own buffers may stand, so the spine takes a feed buffer every
+  # 50 um from there to its root.
+  set feed_west [expr {[[[$block findInst u_tile0] getBBox] xMin] + 1000}]
+  lassign [$spine_root getLocation] root_x
+  set feed_count [expr {int(ceil(($root_x - $feed_west) / 50000.0))}]
+  set feed [$block findNet [env_value CTS_ROOT_NET clk]]
+  for {set index 0} {$index < $feed_count} {incr index} {
+    set x [expr {$feed_west + $index * ($root_x - $feed_west) / $feed_count}]
+    set buffer [odb::dbInst_create $block $spine_master clkbuf_spine_feed_$index]
+    set net [odb::dbNet_create $block clknet_spine_feed_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($spine_y)}]
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  [$spine_root findITerm A] connect $feed
+  source flow/top/channels.tcl
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_spine_* [$inst getName]]} {
+      fix_on_row $inst
+    }
+  }
+  block_channels
+  puts "tile spine: [llength $spine_pins] pins in [llength $pairs] columns, $spine_count buffers, $feed_count feed buffers"
 }
 
 # ROOT WIRES
@@ -318,7 +345,7 @@ proc leaf_arrivals {} {
 # The tree cell above, passing over the delay buffers that belong to a cell.
 proc tree_parent {inst} {
   set driver [net_driver [[clock_input $inst] getNet]]
-  while {$driver ne "" && [string match clkbuf_delay_* [$driver getName]]} {
+  while {$driver ne "" && [regexp {^clkbuf_(spine_)?delay_} [$driver getName]]} {
     set driver [net_driver [[clock_input $driver] getNet]]
   }
   if {$driver ne "" && [tree_cell $driver]} {
@@ -332,10 +359,14 @@ proc insert_delay {inst count} {
   set input [clock_input $inst]
   set net [$input getNet]
   lassign [$inst getLocation] x y
+  set spine [string match clkbuf_spine_* [$inst getName]]
   for {set stage 0} {$stage < $count} {incr stage} {
-    set name clkbuf_delay_$delay_count
+    set name [expr {$spine ? "clkbuf_spine_delay_$delay_count" : "clkbuf_delay_$delay_count"}]
     incr delay_count
     set net [new_clock_buffer $delay_master $name $x $y $net]
+    if {$spine} {
+      fix_on_row [$block findInst $name]
+    }
     dict lappend delay_chains [$inst getName] $name
   }
   $input disconnect
@@ -638,3 +669,6 @@ dict for {name inst} $port_insts {
   puts "port register: $name from [format %+.1f $offset] to about [format %+.1f $best_offset] ps on [$best getName]"
 }
 puts "port registers moved: $moved"
+
+# The blockages are cut again around any delay buffer of the spine.
+block_channels

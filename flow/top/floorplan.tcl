@@ -16,21 +16,32 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
-# Moves an instance up and east by whole sites and rows from the target until
-# its pins on the given layers sit on their tracks, and returns the origin in
-# um. Vertical layers fix the x step and horizontal layers the y step.
-proc aligned_origin {inst orient x y layers} {
+# Moves an instance east by whole sites and up by whole rows from the target
+# until its pins on the given layers sit on their tracks, and returns the
+# origin in um. Vertical layers fix the x step and horizontal layers the y
+# step. With a y step of "grid", y moves by the manufacturing grid instead
+# and down when y_sign is -1, for a hard macro that keeps its own rows.
+proc aligned_origin {inst orient x y layers {y_step row} {y_sign 1}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set site [[lindex [$block getRows] 0] getSite]
   set x0 [expr {[$core xMin] + int(ceil(($x * $dbu - [$core xMin]) / double([$site getWidth]))) * [$site getWidth]}]
-  set y0 [expr {[$core yMin] + int(ceil(($y * $dbu - [$core yMin]) / double([$site getHeight]))) * [$site getHeight]}]
+  if {$y_step eq "grid"} {
+    set grid_step [expr {round([$tech getManufacturingGrid])}]
+    set y0 [expr {round($y * $dbu / $grid_step) * $grid_step}]
+    set y_size [expr {$y_sign * $grid_step}]
+    set limit 1000
+  } else {
+    set y0 [expr {[$core yMin] + int(ceil(($y * $dbu - [$core yMin]) / double([$site getHeight]))) * [$site getHeight]}]
+    set y_size [$site getHeight]
+    set limit 64
+  }
   $inst setOrient $orient
 
   set origin [list $x0 $y0]
-  foreach axis {0 1} direction {VERTICAL HORIZONTAL} step_size [list [$site getWidth] [$site getHeight]] {
+  foreach axis {0 1} direction {VERTICAL HORIZONTAL} step_size [list [$site getWidth] $y_size] {
     set pins {}
     foreach layer $layers {
       if {[[$tech findLayer $layer] getDirection] ne $direction} continue
@@ -44,7 +55,7 @@ proc aligned_origin {inst orient x y layers} {
       }
     }
     set found 0
-    for {set step 0} {$step < 64 && !$found} {incr step} {
+    for {set step 0} {$step < ($axis ? $limit : 64) && !$found} {incr step} {
       lset origin $axis [expr {($axis ? $y0 : $x0) + $step * $step_size}]
       $inst setLocation {*}$origin
       set found 1
@@ -86,53 +97,50 @@ set row_channel 2.0           ;# between tiles in a row
 set spine_channel 8.0         ;# clock spine between the tile rows
 set west_column 40.0          ;# clock entry, AXI4-Lite, feeder output, return chain end
 set uturn_column 8.64         ;# forward chain turn at the east end
-set logic_strip 17.5          ;# SRAM-facing logic between the band and the first tile row
 set pair_channel 12.0         ;# shared pin channel of a facing SRAM pair
 set nterm_channel 10.0        ;# pin channel of u_nterm
 
 # OUTLINE
-# The width follows the tile rows and the height the SRAM band, the strip and
-# two tile rows. Tile origins are aligned to the grids first, inside a
-# provisional outline, and the outline is then closed around them.
-set width [expr {2 * $core_margin + $west_column + 4 * $tile_width + 3 * $row_channel + $uturn_column + 10.0}]
-set height [expr {2 * $core_margin + $sram_height + $logic_strip + 2 * $tile_height + $spine_channel + 10.0}]
+# Fixed at RTL freeze.
+set width 327.402
+set height 250.830
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 make_level_tracks
 
 # TILES
-# Row 1 runs west to east in R0. Row 2 is rotated, so its own north edge with
-# the clock pins faces the spine and its chains run east to west. Both rows
-# keep their M4 and M6 chain pins on track, because both levels share the
-# shifted M6 grid of make_level_tracks.
-set row1_y [expr {$core_margin + $sram_height + $logic_strip}]
-set x [expr {$core_margin + $west_column}]
-for {set column 0} {$column < 4} {incr column} {
-  set inst [$block findInst u_tile$column]
-  set origin [aligned_origin $inst R0 $x $row1_y {M4 M6 M5}]
-  place_macro -macro_name u_tile$column -location $origin -orientation R0 -exact
-  set row1_y [lindex $origin 1]
-  set x [expr {[lindex $origin 0] + $tile_width + $row_channel}]
-}
-
-set row2_y [expr {$row1_y + $tile_height + $spine_channel}]
+# Row 2 lies against the core top, rotated, so that its own north edge with
+# the clock pins faces the spine and its chains run east to west. Row 1 lies
+# one channel below it in R0. A tile is a hard macro with its own rows and
+# rails, so its origin follows the M4 and M6 tracks of its chain pins on the
+# manufacturing grid, not the top's site rows, and each row moves down to the
+# first such origin. In x the tiles keep to the sites and their M5 pins.
+set row2_y [expr {$height - $core_margin - $tile_height}]
 set x [expr {$core_margin + $west_column}]
 for {set column 0} {$column < 4} {incr column} {
   set inst [$block findInst u_tile[expr {7 - $column}]]
-  set origin [aligned_origin $inst R180 $x $row2_y {M4 M6 M5}]
+  set origin [aligned_origin $inst R180 $x $row2_y {M4 M6 M5} grid -1]
   place_macro -macro_name [$inst getName] -location $origin -orientation R180 -exact
   set row2_y [lindex $origin 1]
   set x [expr {[lindex $origin 0] + $tile_width + $row_channel}]
 }
 
-# The second row ends within a row height of the core top, and the U-turn
-# column closes the east side.
+set row1_y [expr {$row2_y - $spine_channel - $tile_height}]
+set x [expr {$core_margin + $west_column}]
+for {set column 0} {$column < 4} {incr column} {
+  set inst [$block findInst u_tile$column]
+  set origin [aligned_origin $inst R0 $x $row1_y {M4 M6 M5} grid -1]
+  place_macro -macro_name u_tile$column -location $origin -orientation R0 -exact
+  set row1_y [lindex $origin 1]
+  set x [expr {[lindex $origin 0] + $tile_width + $row_channel}]
+}
+
 set east [um [[[$block findInst u_tile3] getBBox] xMax]]
 set east [expr {max($east, [um [[[$block findInst u_tile4] getBBox] xMax]])}]
-set width [expr {ceil(($east + $uturn_column + $core_margin) / 0.054) * 0.054}]
-set core_rows [expr {ceil(($row2_y + $tile_height - $core_margin) / 0.27 - 1e-6)}]
-set height [expr {2 * $core_margin + $core_rows * 0.27}]
+if {$east + $uturn_column > $width - $core_margin} {
+  error "the tiles end at $east um and leave no U-turn column"
+}
 
 # SRAM BAND
 # Upright macros flush with the core bottom, pins on M4. Facing pairs share
@@ -157,11 +165,6 @@ foreach {left right} {u_vis0 u_vis1 u_scr_p0 u_scr_p1 u_scr_q0 u_scr_q1 u_acc0 u
   set x [expr {$x + $band_gap}]
 }
 
-# The final outline keeps the placed macros. Its tracks come from the flow.
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $width $height] \
-  -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -181,6 +184,14 @@ channel_blockage u_nterm u_vis0 [[[macro_instance u_nterm] getBBox] yMax]
 foreach {left right} {u_vis0 u_vis1 u_scr_p0 u_scr_p1 u_scr_q0 u_scr_q1 u_acc0 u_acc1} {
   channel_blockage $left $right [[[macro_instance $left] getBBox] yMax]
 }
+
+# CHANNELS
+# The channels between the tiles are closed by hard blockages once the well
+# ties are in (flow/top/channels.tcl).
+set spine_south [[[$block findInst u_tile0] getBBox] yMax]
+set spine_north [[[$block findInst u_tile7] getBBox] yMin]
+puts [format "spine channel %.3f um, row 1 at %.3f um, row 2 at %.3f um" \
+  [um [expr {$spine_north - $spine_south}]] [um [[[$block findInst u_tile0] getBBox] yMin]] [um $spine_north]]
 
 # REPORT
 puts "outline [format %.3f $width] x [format %.3f $height] um"
