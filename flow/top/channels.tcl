@@ -1,8 +1,10 @@
 # Fixes a cell on the free sites nearest to its location, on the row whose
-# bottom is nearest. A hard blockage keeps the channels clear, so every later
-# legalization would push the spine out of them, and the scan buffers of the
-# tiles must stay right below their pins.
-proc fix_on_row {inst} {
+# bottom is nearest. With a reserve, the cell and every cell already there
+# keep that much of the row, so that a resize in place overlaps nothing. A
+# hard blockage keeps the channels clear, so every later legalization would
+# push the spine out of them, and the scan buffers of the tiles must stay
+# right below their pins.
+proc fix_on_row {inst {reserve 0}} {
   set block [ord::get_db_block]
   set master [$inst getMaster]
   lassign [$inst getLocation] x y
@@ -27,16 +29,17 @@ proc fix_on_row {inst} {
     if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
     set other_box [$other getBBox]
     if {[$other_box yMin] < $row_y + [$master getHeight] && [$other_box yMax] > $row_y} {
-      lappend taken [list [$other_box xMin] [$other_box xMax]]
+      lappend taken [list [$other_box xMin] [expr {max([$other_box xMax], [$other_box xMin] + $reserve)}]]
     }
   }
   set start [expr {[$box xMin] + round(($x - [$box xMin]) / double($site_width)) * $site_width}]
+  set width [expr {max([$master getWidth], $reserve)}]
   for {set step 0} {$step < 400} {incr step} {
     set candidate [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site_width}]
-    if {$candidate < [$box xMin] || $candidate + [$master getWidth] > [$box xMax]} continue
+    if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
     set free 1
     foreach span $taken {
-      if {[lindex $span 0] < $candidate + [$master getWidth] && [lindex $span 1] > $candidate} {
+      if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
         set free 0
         break
       }
@@ -144,7 +147,8 @@ proc block_channels {} {
 # The scan pins of the tiles face the spine channel, where no repeater may
 # stand. Each one gets a buffer of its own in the strip below row 1, right
 # below the pin, and the wire between them crosses the channel and row 1 on
-# M7 as a plain wire that no repair touches. Left to the repair steps, the
+# M7 as a plain wire that no repair touches. Repair may resize the buffer in
+# place, so each one keeps 2 um of its row. Left to the repair steps, the
 # far tiles' scan outputs were repeated through cells that legalization had
 # moved out of the channel, and missed their budget by 190 ps at SS.
 proc escape_scan_pins {} {
@@ -174,7 +178,7 @@ proc escape_scan_pins {} {
       $plain setDoNotTouch 1
       lassign [$iterm getAvgXY] - x
       $buffer setLocation $x $strip_y
-      fix_on_row $buffer
+      fix_on_row $buffer 2000
       incr count
     }
   }

@@ -89,8 +89,10 @@ proc place_edge_pins {names edge layer start pitch} {
 }
 
 # WEST EDGE
-# M4, from the SRAM band up: AXI4-Lite beside the first tile row, then the
-# resets, phase and clock at the spine, then scan beside the second row.
+# M4, from the SRAM band up: scan beside the strip below the first tile row,
+# AXI4-Lite beside that row, then the resets, phase and clock at the spine.
+# The tiles' scan pins are buffered in that strip, so their nets run along it
+# to the edge and never cross a tile row.
 set row1 [[$block findInst u_tile0] getBBox]
 set row2 [[$block findInst u_tile7] getBBox]
 set spine_y [um [expr {([$row1 yMax] + [$row2 yMin]) / 2}]]
@@ -99,7 +101,7 @@ place_edge_pins [bus_bits {s_axil_aw* s_axil_w* s_axil_b* s_axil_ar* s_axil_r*}]
   west M4 [expr {[um [$row1 yMin]] + 4.0}] 0.576
 place_edge_pins {rst_n axil_rst_n axil_phase} west M4 [expr {$spine_y - 3.0}] 0.96
 place_edge_pins {clk} west M4 $spine_y 0.96
-place_edge_pins [bus_bits {scan_en scan_in* scan_out*}] west M4 [expr {[um [$row2 yMin]] + 4.0}] 0.576
+place_edge_pins [bus_bits {scan_en scan_in* scan_out*}] west M4 [expr {[um [[macro_box u_vis0] yMax]] + 1.0}] 0.384
 
 # SOUTH EDGE
 # M5, in the neighbor's order: visibility, screen, subgrid, each tdata from
