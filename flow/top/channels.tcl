@@ -1,57 +1,54 @@
-# Fixes a cell on the free sites nearest to its location, on the row whose
-# bottom is nearest. With a reserve, the cell and every cell already there
-# keep that much of the row, so that a resize in place overlaps nothing. A
+# Fixes a cell on the free sites nearest to its location, on the first of the
+# ten rows nearest to it that has room. With a reserve, the cell and every
+# cell already there keep that much of the row, so that a resize in place
+# overlaps nothing. A
 # hard blockage keeps the channels clear, so every later legalization would
 # push the spine out of them, and the scan buffers of the tiles must stay
 # right below their pins.
 proc fix_on_row {inst {reserve 0}} {
   set block [ord::get_db_block]
   set master [$inst getMaster]
+  set width [expr {max([$master getWidth], $reserve)}]
   lassign [$inst getLocation] x y
-  set best ""
+  set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {$x < [$box xMin] || $x + [$master getWidth] > [$box xMax]} continue
-    set distance [expr {abs([$box yMin] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $row
-      set best_distance $distance
-    }
+    if {$x < [$box xMin] - $width || $x > [$box xMax]} continue
+    lappend rows [list $row [expr {abs([$box yMin] - $y)}]]
   }
-  if {$best eq ""} {
-    error "no row under [$inst getName]"
-  }
-  set box [$best getBBox]
-  set site_width [[$best getSite] getWidth]
-  set row_y [$box yMin]
-  set taken {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
-    set other_box [$other getBBox]
-    if {[$other_box yMin] < $row_y + [$master getHeight] && [$other_box yMax] > $row_y} {
-      lappend taken [list [$other_box xMin] [expr {max([$other_box xMax], [$other_box xMin] + $reserve)}]]
-    }
-  }
-  set start [expr {[$box xMin] + round(($x - [$box xMin]) / double($site_width)) * $site_width}]
-  set width [expr {max([$master getWidth], $reserve)}]
-  for {set step 0} {$step < 400} {incr step} {
-    set candidate [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site_width}]
-    if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
-    set free 1
-    foreach span $taken {
-      if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
-        set free 0
-        break
+  foreach entry [lrange [lsort -integer -index 1 $rows] 0 9] {
+    set row [lindex $entry 0]
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set taken {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < $row_y + [$master getHeight] && [$other_box yMax] > $row_y} {
+        lappend taken [list [$other_box xMin] [expr {max([$other_box xMax], [$other_box xMin] + $reserve)}]]
       }
     }
-    if {$free} {
-      $inst setOrient [$best getOrient]
-      $inst setLocation $candidate $row_y
-      $inst setPlacementStatus FIRM
-      return
+    set start [expr {[$box xMin] + round(($x - [$box xMin]) / double($site_width)) * $site_width}]
+    for {set step 0} {$step < 400} {incr step} {
+      set candidate [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+      if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} continue
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $candidate $row_y
+        $inst setPlacementStatus FIRM
+        return
+      }
     }
   }
-  error "no free sites for [$inst getName] near [expr {$x / 1000.0}] um"
+  error "no free sites for [$inst getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
 
 # CHANNELS
@@ -145,9 +142,14 @@ proc block_channels {} {
 
 # SCAN PINS
 # The scan pins of the tiles face the spine channel, where no repeater may
-# stand. Each one gets a buffer of its own in the strip below row 1, right
-# below the pin, and the wire between them crosses the channel and row 1 on
-# M7 as a plain wire that no repair touches. Repair may resize the buffer in
+# stand. Each one gets a buffer of its own, and the wire between them is a
+# plain wire that no repair touches. The buffers of the two end columns stand
+# in the west column and the U-turn column beside the pin, about 30 um away
+# along the channel. The others stand in the strip right below row 1, where
+# the router reaches them through the channels between the tiles, about
+# 100 um of M2 to M4. The global router laid the wire of an end tile that way
+# too, and the tile's weak scan output driver then missed setup by 52 ps at
+# SS. Repair may resize the buffer in
 # place, so each one keeps 2 um of its row. Left to the repair steps, the
 # far tiles' scan outputs were repeated through cells that legalization had
 # moved out of the channel, and missed their budget by 190 ps at SS.
@@ -155,9 +157,12 @@ proc escape_scan_pins {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(CHANNEL_BUFFER)]
   set strip_y [expr {[[[$block findInst u_tile0] getBBox] yMin] - 3000}]
+  set west [[[$block findInst u_tile0] getBBox] xMin]
+  set east [[[$block findInst u_tile3] getBBox] xMax]
   set count 0
   foreach index {0 1 2 3 4 5 6 7} {
     set tile [$block findInst u_tile$index]
+    set tile_box [$tile getBBox]
     foreach iterm [$tile getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![regexp {^scan_(in|out)\[(\d+)\]$} $pin -> direction bit]} continue
@@ -176,13 +181,19 @@ proc escape_scan_pins {} {
         [$buffer findITerm Y] connect $plain
       }
       $plain setDoNotTouch 1
-      lassign [$iterm getAvgXY] - x
-      $buffer setLocation $x $strip_y
+      lassign [$iterm getAvgXY] - x y
+      if {[$tile_box xMin] == $west} {
+        $buffer setLocation [expr {$west - 4000}] $y
+      } elseif {[$tile_box xMax] == $east} {
+        $buffer setLocation [expr {$east + 2500}] $y
+      } else {
+        $buffer setLocation $x $strip_y
+      }
       fix_on_row $buffer 2000
       incr count
     }
   }
-  puts "channels: $count scan pins of the tiles buffered below row 1"
+  puts "channels: $count scan pins of the tiles buffered outside the channels"
 }
 
 escape_scan_pins
