@@ -40,7 +40,7 @@ $(BUILD)/idg_top/1_synth.v: $(BUILD)/idg_tile/views.sha256
 # in the first placement with closed channels.
 idg_top_LAYOUT := $(idg_top_MACROS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLOCK_LAYER=M4 \
   FREE_PORTS=scan_en SCAN_ENABLE=scan_en SCAN_CHAINS=4 SCAN_FIRST_CHAIN=16 LEGALIZE_REACH_UM="200 120" \
-  CHANNEL_BUFFER=BUFx4_ASAP7_75t_L
+  CHANNEL_BUFFER=BUFx4_ASAP7_75t_L CHANNEL_REPEATER=BUFx8_ASAP7_75t_L
 
 # FLOORPLAN
 idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl KEEPOUT_TCL=flow/top/channels.tcl \

@@ -191,6 +191,38 @@ proc escape_scan_pins {} {
       }
       fix_on_row $buffer 2000
       incr count
+
+      # An east tile's scan output has about 400 um to go to the west edge.
+      # Repeaters that repair placed on the straight line to the port were
+      # legalized far from it and left segments of 160 um (137 ps at SS), so
+      # this path gets its repeaters here: down the U-turn column to the
+      # strip and west along it, one every 60 um.
+      if {$direction eq "out" && [$tile_box xMax] == $east} {
+        lassign [$buffer getLocation] bx by
+        set stops {}
+        for {set stop_y [expr {$by - 60000}]} {$stop_y > $strip_y} {set stop_y [expr {$stop_y - 60000}]} {
+          lappend stops [list $bx $stop_y]
+        }
+        for {set stop_x $bx} {$stop_x > $west} {set stop_x [expr {$stop_x - 60000}]} {
+          lappend stops [list $stop_x $strip_y]
+        }
+        lappend stops [list [expr {$west - 4000}] $strip_y]
+        set repeater_master [[ord::get_db] findMaster $::env(CHANNEL_REPEATER)]
+        set stage 0
+        set driver $buffer
+        foreach stop $stops {
+          set repeater [odb::dbInst_create $block $repeater_master ${name}_$stage]
+          set output [odb::dbNet_create $block ${name}_${stage}_net]
+          [$driver findITerm Y] disconnect
+          [$driver findITerm Y] connect $output
+          [$repeater findITerm A] connect $output
+          [$repeater findITerm Y] connect $net
+          $repeater setLocation {*}$stop
+          fix_on_row $repeater 2000
+          set driver $repeater
+          incr stage
+        }
+      }
     }
   }
   puts "channels: $count scan pins of the tiles buffered outside the channels"

@@ -21,6 +21,16 @@ if {[llength $root_buffers]} {
   remove_buffers {*}$root_buffers
 }
 
+# SCAN BUFFERS
+# The buffers of the tiles' scan pins were fixed through global placement,
+# which would have drawn them into the channels. From here on repair may
+# resize them, and the legalizer must be free to move a resized one.
+foreach inst [$block getInsts] {
+  if {[string match scanbuf_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # MACRO CLOCK PINS
 # Listed macros leave the clock net while the tree is built, because the tree
 # builder would put them on one macro tree with the hardened blocks and clock

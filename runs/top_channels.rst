@@ -1,0 +1,122 @@
+Top channels
+============
+
+Release 1.0 set the tile rows 8 um apart and then raised row 2 to the next
+origin that lay on the top's site rows and on the M4 and M6 chain-pin tracks
+at once. That lattice repeats every 8.64 um, so the channel between the rows
+was 10.78 um, above the 10 um that the specification allows between abutting
+tiles. Nothing kept cells out of it, and the placer drew flops, a clock gate
+and buffers of ``post`` and the return bus into it.
+
+The runs below moved the rows onto the chain-pin lattice alone (0.192 um) and
+closed every channel to cells. They were made on the tile's post-tree views
+(the views that CI uses), from the floorplan to the clock tree or global
+routing, to judge each step before the release run. Timing is the flow's own
+at SS with placement or global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Change
+     - Result
+   * - top_place_4
+     - rows on the chain-pin lattice, one hard blockage over each channel
+     - spine channel 8.088 um; legalization failed on 46 cells (DPL-0036)
+   * - top_place_5
+     - legalizer reach of 160 um in x and 90 um in y
+     - legal, largest move 89.1 um; row check failed on 88 well ties under
+       the blockages (DPL-0004)
+   * - top_place_6
+     - blockages cut around the well ties, and around the spine once it is
+       built and fixed
+     - after the tree setup -193.9 ps at SS on 37 endpoints
+   * - top_place_7
+     - spine fed along the channel; tiles' scan nets left unbuffered from
+       pin to port
+     - after the tree -35.7 ps, scan outputs of ``u_tile3`` and ``u_tile4``;
+       832 ps of slew at the port (estimate)
+   * - top_place_8
+     - a fixed buffer for each tile scan pin in the strip below row 1
+     - repair resized fixed buffers into each other (DPL-0005); marked
+       dont-touch instead, they stopped timing-driven placement (RSZ-3006)
+   * - top_place_9
+     - each such buffer keeps 2 um of its row
+     - placement -266.8 ps, scan output of ``u_tile4``
+   * - top_place_10
+     - scan ports beside the strip below row 1
+     - placement +16.2 ps, after the tree +4.4 ps; global route 0 overflow,
+       -51.8 ps on two scan outputs
+   * - release
+     - end tiles' scan buffers beside the pin in the west and U-turn columns
+     - see ``release.rst``
+
+Legalization
+------------
+
+With the channels closed, a repeater that repair places over a tile, or a
+cell that global placement leaves at a channel's edge, has no free site
+within the legalizer's default reach of about 27 um. In top_place_4 these
+were three tile reset copies, the repeaters of long wires and some buffers of
+timing-driven placement. The top now gives the legalizer a reach of 200 um in
+x and 120 um in y (``LEGALIZE_REACH_UM``). The largest move was 89.1 um in
+top_place_5 and 88.6 um in top_place_10.
+
+A fixed cell under a hard blockage fails the legalizer's row check, so the
+well ties of the channel rows failed top_place_5. ``flow/top/channels.tcl``
+now cuts the blockages around every fixed cell in a channel, at the
+floorplan around the well ties and in the tree stage around the spine.
+
+Clock spine
+-----------
+
+In top_place_6 the root wire from the west pin to the spine was repeated by
+the tree's wire repair, and its buffers were legalized out of the channel.
+The spine now has feed buffers of its own, BUFx12 every 50 um from the
+channel's west end to its root (three here), fixed in the channel like the
+rest of the spine. The tree step's balance added delay buffers ahead of the
+spine when the tiles arrived early (three to five here), and those are fixed
+in the channel too. The channel check counts each of them as a spine buffer
+only when it drives nothing but spine buffers and tile clock pins.
+
+Scan pins of the tiles
+----------------------
+
+Each tile has ten signal pins on its north edge, all facing the spine
+channel. The reset, scan-enable and tile-ID pins met their budgets with
+their drivers legalized outside the channels (reset setup +67 ps or more in
+top_place_6). The scan pins did not:
+
+::
+
+    top_place_6, after the tree, setup at SS
+     1   57.4  299.5  482.3  881.0 ^ u_tile3/scan_out[0] (idg_tile)
+     1   43.0   37.1  165.5 1058.5 v wire4962/Y (BUFx16f_ASAP7_75t_SL)
+     1    7.8   36.7  198.3 1256.8 v wire4961/Y (BUFx16f_ASAP7_75t_SL)
+                            -193.9   slack (VIOLATED)
+
+The repeaters were placed on the straight line from the pin to the west
+edge and legalized out of the channel, up to 89 um away. Left unbuffered
+(top_place_7), the tile's weak scan output drove 57 fF. The fix has three
+parts:
+
+- Each scan pin of a tile has a buffer of its own, fixed outside the
+  channels, and the wire to the pin is marked so that no repair buffers it.
+- The scan ports moved from beside row 2 to beside the strip below row 1,
+  so that the rest of each net runs along the strip, where its repeaters
+  stand on legal sites (top_place_10: placement from -266.8 to +16.2 ps).
+- Global routing led the wire from an end tile's pin around the tile,
+  through the U-turn column or a row channel on M2 and M3, about 140 um to a
+  buffer in the strip. The end tiles' buffers now stand in the west and
+  U-turn columns beside the pin, about 30 um along the channel.
+
+::
+
+    top_place_10, global route, setup at SS
+     1   24.6  121.3  438.3  824.6 v u_tile4/scan_out[0] (idg_tile)
+     1    2.6   19.9   90.2  914.7 v scanbuf_u_tile4_scan_out_0/Y (BUFx6f_ASAP7_75t_SL)
+                             -52.0   slack (VIOLATED)
+
+Not checked here: these runs used the tile's post-tree views, so their
+figures are not the release's, and none of them was routed.
