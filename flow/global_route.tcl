@@ -8,7 +8,7 @@ set reports $::env(LEVEL_DIR)/reports
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(LAYER_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose {*}[env_list GRT_ARGS]
 
 # ELECTRICAL AND TIMING REPAIR
 # Each repair legalizes its cells and routes again only the nets it touched.

@@ -88,7 +88,12 @@ idg_top_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
 # The first routed top was still at 2,741 router violations after ten
 # iterations and 70 minutes, falling by a few a pass, so the router stops
 # after sixteen and leaves what remains to the report.
-idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_ITERATION=16
+# The east tiles' scan outputs run about 400 um to the west edge. The global
+# router laid them on M2 and M3, 41 to 55 ps a 60 um stage, and they missed
+# setup by 49 ps. Resistance-aware layer assignment of the 2% most critical
+# nets lifts them to M6 and M7 (+17 ps on the placed top of top_place_10).
+idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_ITERATION=16 \
+  GRT_ARGS="-resistance_aware -critical_nets_percentage 2"
 
 # ECO
 # The routed database keeps a few picoseconds for the wires that the second
