@@ -99,20 +99,17 @@ idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_I
 # The routed database keeps a few picoseconds for the wires that the second
 # route lays again, and the swap round that follows keeps one or two for the
 # difference between extractions. The second route of top_route_5 took 8
-# endpoints at FF from +3.0 to -5.4 ps, and the swap round left two scan
-# hops of post at -1.7 ps, whose capture leaf is 64 ps later than the launch
-# leaf. A margin of 10 ps in every session (top_route_6) added 325 hold
-# cells in func and left setup at -32.5 ps at SS after the second route.
-# Here the paths of the shift mode, which hold the scan hops, keep 10 ps
-# from one more FF shift session, and the rest 3 ps; in top_route_7 that
-# session added 290 cells and the second route left 3 setup misses at SS
-# for the swap round. Slew is repaired with 10% to spare before the second
-# route, and groups of loads far from their driver first get a repeater of
-# their own (flow/eco_split.tcl): without it, 15 scan-enable pins of post
-# kept 326.6 ps at FF.
+# endpoints at FF from +3.0 to -5.4 ps. A margin of 10 ps in every session
+# (top_route_6) added 325 hold cells in func and left setup at -32.5 ps at SS
+# after the second route. Here the paths of the shift mode keep 10 ps from
+# one more FF shift session, and the rest 3 ps. With the channels closed,
+# shift-mode hold still stood at +3.5 ps before that session, which added 171
+# cells (top_route_10). Slew is repaired with 10% to spare before the second
+# route. The load-group repeaters of flow/eco_split.tcl served a scan-enable
+# group of post in the spine channel, and with post out of the channel they
+# found no net, so the top no longer runs them.
 idg_top_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3 SWAP_SETUP_MARGIN=2 SWAP_HOLD_MARGIN=1 ECO_SLEW_MARGIN=10
 idg_top_ECO_SCAN_HOLD_MARGIN := 10
-idg_top_ECO_SPLIT := 1
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
