@@ -195,7 +195,11 @@ our own surround it:
   only on nets of about 200 sinks and more, so post's gated branches had
   leaves driving registers up to 118 um apart.
 - The eight tile clock pins hang on a spine of seven BUFx12 along the channel
-  between the rows, one buffer for each pair of tiles.
+  between the rows, one buffer for each pair of tiles. BUFx12 feed buffers
+  every 50 um carry the clock from the channel's west end to the spine's
+  root. Every spine buffer is fixed on the channel's rows, and the channel's
+  blockages are cut around it, because the channel is closed to every other
+  cell.
 - Every branch of the top's own tree gets delay buffers up to the later of
   its latest leaf and the tile pin arrival plus the clock-tree path of the
   tile's timing view, so that the top's registers and SRAMs are balanced to
@@ -254,16 +258,34 @@ Channels
 --------
 
 - Tiles in a row abut across 2 um channels, so a chain hop inside a row is a
-  straight wire of a few microns.
-- The two rows are 8 um apart at least. This channel carries the clock
-  spine, the registered reset copy of each tile and the scan and strap
-  connections. Row 2 rises to the next origin that keeps its M4 and M6 chain
-  pins on track, which leaves 10.78 um.
-- The U-turn column at the east end is 10 um wide. The U-turn wire from
-  ``u_tile3`` to ``u_tile4`` is ``158 - 2y`` um long for a chain pin ``y`` um
-  above the tile's own south edge, plus the width of the column. We budget
-  its worst case of about 158 um, so any pin band works, and a band nearer the
-  spine shortens it.
+  straight wire of a few microns. Aligned to the sites and the M5 pins, they
+  come out at 2.232 um.
+- The two rows are 8 um apart at least. Row 2 lies against the top of the
+  core and row 1 one channel below it. A tile is a hard macro with its own
+  rows and rails, so its origin follows only the M4 and M6 tracks of its
+  chain pins, whose common lattice repeats every 0.192 um, and each row moves
+  down to the first origin on that lattice. The channel between the rows is
+  8.088 um.
+- Every channel is plain. Hard blockages keep the placer and every repair,
+  tree and ECO step out of the channels. The spine channel holds the clock
+  spine's buffers, fixed there by the clock tree step, and the well ties of
+  its rows. The reset, scan-enable, tile-ID and scan wires of the tiles cross
+  it as wires. Each scan pin of a tile has a buffer of its own in the strip
+  right below row 1, and the wire from that buffer to the pin is left out of
+  every repair, because a repeater on it would have to stand in the channel.
+- The U-turn column at the east end is 10.818 um wide from the tiles to the
+  die edge. The U-turn wire from ``u_tile3`` to ``u_tile4`` is ``158 - 2y``
+  um long for a chain pin ``y`` um above the tile's own south edge, plus the
+  width of the column. We budget its worst case of about 158 um, so any pin
+  band works, and a band nearer the spine shortens it.
+- ``make check-channels`` measures every channel on the final database and
+  lists every standard cell that overlaps one. It fails above 10 um and on
+  any cell other than a spine buffer, a well tie, fill or decap.
+
+Release 1.0 placed row 2 at the next origin on the top's site rows and on the
+chain-pin tracks at once. That lattice repeats every 8.64 um, so its channel
+was 10.78 um, and it had no blockage there, so the placer drew flops and
+buffers of ``post`` and the return bus into it.
 
 Outline
 -------
@@ -313,7 +335,9 @@ The starting outline is therefore about 360 x 265 um. The top's own cells
 its size is set by the tile rows and the 84 um SRAMs. The west column needs
 only about 20 um for its logic and the 203 chain wires that turn there. It is
 made 44 um wide so that ``u_nterm`` fits below it at the west end of the band.
-The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze at 327.402 x 250.830 um. With the rows
+8.088 um apart, row 1 starts at 106.560 um and row 2 at 181.632 um, which
+leaves a strip of 20.4 um between the SRAM band and row 1.
 
 SRAM band
 ---------
@@ -337,8 +361,10 @@ Pins
 - South edge: the 393 stream pins in the data mover's order, as given in
   *Vouvray-IDG interface*, section Stream pin order. Each stream's pins are
   centred below the banks it uses.
-- West edge: ``clk``, ``rst_n``, ``axil_phase``, ``axil_rst_n``, the
-  AXI4-Lite port and the scan ports.
+- West edge: from the SRAM band up, the scan ports beside the strip below
+  row 1, the AXI4-Lite port beside row 1, then ``rst_n``, ``axil_rst_n``,
+  ``axil_phase`` and ``clk`` at the spine channel. The tiles' scan pins are
+  buffered in and beside that strip, so their nets run along it to the edge.
 
 Routing layers
 --------------

@@ -9,10 +9,10 @@ tiles. Nothing kept cells out of it, and the placer drew flops, a clock gate
 and buffers of ``post`` and the return bus into it.
 
 The runs below moved the rows onto the chain-pin lattice alone (0.192 um) and
-closed every channel to cells. They were made on the tile's post-tree views
-(the views that CI uses), from the floorplan to the clock tree or global
-routing, to judge each step before the release run. Timing is the flow's own
-at SS with placement or global-route parasitics.
+closed every channel to cells. Up to top_place_10 they were made on the
+tile's post-tree views (the views that CI uses), from the floorplan to the
+clock tree or global routing, to judge each step before the release run.
+Timing is the flow's own at SS with placement or global-route parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +48,22 @@ at SS with placement or global-route parasitics.
      - scan ports beside the strip below row 1
      - placement +16.2 ps, after the tree +4.4 ps; global route 0 overflow,
        -51.8 ps on two scan outputs
-   * - release
+   * - top_place_11
      - end tiles' scan buffers beside the pin in the west and U-turn columns
-     - see ``release.rst``
+       (final tile views)
+     - global route -52.8 ps; a fixed buffer resized by repair overlapped a
+       locked neighbour (DPL-0033)
+   * - top_place_12
+     - a fixed chain of repeaters every 60 um for the east tiles' scan
+       outputs; scan buffers fixed only through global placement
+     - global route -47.6 ps, 41 to 55 ps a stage on M2 and M3
+   * - top_route_10
+     - resistance-aware global routing of the 2% most critical nets
+     - global route -5.0 ps; routed with no violation; ECO in
+       ``top_route.rst``
+   * - top_route_11
+     - the same on the final tile views, release run
+     - ``release.rst``
 
 Legalization
 ------------
@@ -118,5 +131,24 @@ parts:
      1    2.6   19.9   90.2  914.7 v scanbuf_u_tile4_scan_out_0/Y (BUFx6f_ASAP7_75t_SL)
                              -52.0   slack (VIOLATED)
 
-Not checked here: these runs used the tile's post-tree views, so their
-figures are not the release's, and none of them was routed.
+The end tiles' buffers took the tile side of the path from 121 ps of slew
+to 38 ps, but the rest of the way to the west edge, about 400 um, then
+carried the loss (top_place_11). Fixed repeaters every 60 um along it did
+not help while the global router laid them on M2 and M3 (top_place_12). With
+resistance-aware layer assignment of the 2% most critical nets, the router
+lifted these nets to M6 and M7:
+
+::
+
+    scan output net of u_tile4, global-route guides by layer (um)
+    default             M2 27  M3 71  M4 32  M5 7
+    resistance-aware    M5 1   M6 59  M7 78
+
+    scan_out[8] at SS, placed top of top_place_10, global routing parasitics
+    default            -52.03 ps
+    resistance-aware   +17.39 ps
+
+Not checked here: the placements up to top_place_10 and top_route_10 used the
+tile's post-tree views, so their figures are not the release's. top_place_11
+and top_place_12 ran on the final tile views in the release build folder and
+were stopped at global routing.

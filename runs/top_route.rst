@@ -547,3 +547,44 @@ a reason of this run alone: the tile's GDS had been streamed again in this
 build folder, so no tile run had judged that file, and without the tile's
 own power the top's power read 68.5 mW in place of about 197 mW. The release
 build (``runs/release.rst``) signs both levels off from an empty folder.
+
+top_route_10 and top_route_11
+-----------------------------
+
+The top with closed channels (``runs/top_channels.rst``). top_route_10 ran on
+the tile's post-tree views up to the second route of the ECO and was then
+stopped to free the cores for the release run. top_route_11 is the release
+run, on the final tile views.
+
+Both ECOs were read again for the two steps that served ``post`` in the
+spine channel:
+
+- The load-group repeaters of ``flow/eco_split.tcl`` found no net in
+  top_route_10 (``eco split: 0 repeaters``), because no group of loads lies
+  far from its driver once ``post`` is out of the channel. The top no longer
+  runs them (commit 5b4e706), and top_route_11 ran without them.
+- The FF shift session at 10 ps still acts. Before it, shift-mode hold stood
+  at +3.5 ps in top_route_10 and +3.4 ps in top_route_11, and it added 171
+  and 188 cells. The second route moves hold by several picoseconds (8
+  endpoints from +3.0 to -5.4 ps in top_route_5), so the session stays.
+
+ECO sessions of top_route_11, extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Before
+     - After
+   * - FF func, hold
+     - -10.1 ps (31 endpoints)
+     - +3.4 ps, 39 cells
+   * - FF shift, hold
+     - -1.1 ps (1 endpoint)
+     - +3.4 ps, 3 cells
+   * - SS func, setup and hold
+     - setup -4.4 ps (1 endpoint)
+     - +5.8 ps
+   * - FF shift, hold at 10 ps
+     - +3.4 ps
+     - +10.0 ps, 188 cells
