@@ -71,19 +71,19 @@ south edge and from the south end of the west edge.
      - ``m_sg`` in the same order
    * - west
      - M4
-     - 41
-     - 87.180 to 102.540
-     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-   * - west
-     - M4
      - 106
-     - 110.556 to 171.036
+     - 107.676 to 168.156
      - AXI4-Lite slave
    * - west
      - M4
      - 4
-     - 174.588 to 177.612
+     - 173.052 to 176.028
      - ``rst_n``, ``axil_rst_n``, ``axil_phase``, ``clk``
+   * - west
+     - M4
+     - 41
+     - 185.436 to 208.476
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
 
 Within a stream the pins stand 0.48 um apart. The data mover neighbour must
 place its pins in the same order and at the same offsets, so that every
@@ -107,15 +107,19 @@ Placement and abutment
   the block on any layer, including the strips between that box and the
   outline.
 - The block needs no halo of its own, because every pin lies at the die edge.
-  The channels between the tiles (2.232 um in a row, 8.088 um between the
-  rows) and the U-turn column (10.818 um from the tiles to the east edge)
-  are inside the outline. The channels hold no standard cell but the clock
-  spine's buffers and the well ties of their rows.
-- Release 1.0 had a channel of 10.78 um between the tile rows, above the
-  10 um that the specification allows between abutting tiles, with flops, a
-  clock gate and buffers of ``post`` and the return bus in it. Release 1.1
-  corrects both.
+  The channels between the tiles (2 um in a row, 10.78 um between the rows
+  and the 10 um U-turn column) are inside the outline.
+- In release 1.0 the channel between the tile rows is 10.78 um wide, above
+  the 10 um that the specification allows between abutting tiles, and it
+  holds standard cells of the top besides the clock spine (flops, a clock
+  gate and buffers of ``post`` and the return bus).
 - The pin order above holds for the block placed in R0.
+- The next release keeps the outline, the south edge and the pin order, but
+  moves the west edge's scan ports down beside the strip below the first
+  tile row (offsets 87.180 to 102.540 um), the AXI4-Lite port to 110.556 to
+  171.036 um and the resets, phase and clock to 174.588 to 177.612 um. Its
+  channels between the tiles are 2.232 um in a row and 8.088 um between the
+  rows, with no standard cell in them but the clock spine's buffers.
 
 Power
 =====

@@ -646,6 +646,12 @@ eight hold buffers. The bus meets setup and hold at both corners in both
 modes, so this placement does not fail sign-off, but it leaves the second
 stage without its purpose.
 
+With the channels closed (top_route_11), the placer puts ``post`` by the
+screen and accumulator SRAMs (10th to 90th percentile x 133 to 241 um, y 28
+to 103 um) and ``drain`` by the accumulators (x 220 to 288 um). Flat timing
+at FF holds the last tile's exit into ``post`` by +43.4 ps. ``ret_post``
+still stands beside ``ret_west`` in the west column (x 35.5 to 39.1 um).
+
 We tried the placement that the second stage was meant to have. Its flops
 and clock gate were fixed in the strip between the SRAM band and row 1, over
 the gap between the two screen pairs (x 154 to 166 um, y 88 to 102 um), in

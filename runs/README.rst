@@ -248,6 +248,105 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 0
      - 82,122 (die)
+   * - top_place_4
+     - top
+     - placement
+     - not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 82,122 (die)
+   * - top_place_5
+     - top
+     - placement
+     - not kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 82,122 (die)
+   * - top_place_6
+     - top
+     - clock tree
+     - -193.9
+     - not kept
+     - +9.7
+     - n/a
+     - n/a
+     - 82,122 (die)
+   * - top_place_7
+     - top
+     - clock tree
+     - -35.7
+     - not kept
+     - +8.2
+     - n/a
+     - n/a
+     - 82,122 (die)
+   * - top_place_8
+     - top
+     - placement
+     - not reached
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 82,122 (die)
+   * - top_place_9
+     - top
+     - placement
+     - -266.8
+     - -472.7
+     - -1.4
+     - n/a
+     - n/a
+     - 82,122 (die)
+   * - top_place_10
+     - top
+     - global route
+     - -51.8
+     - not kept
+     - +5.0
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - top_place_11
+     - top
+     - global route
+     - -52.8
+     - -113.2
+     - +5.2
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - top_place_12
+     - top
+     - global route
+     - -47.6
+     - -78.3
+     - +5.1
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - top_route_10
+     - top
+     - second route of the ECO
+     - -13.8 (extracted)
+     - not kept
+     - +3.5
+     - 0
+     - 0
+     - 82,122 (die)
+   * - top_route_11
+     - top
+     - GDS, sign-off fails
+     - -7.8
+     - -7.8
+     - +6.8
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 
@@ -260,8 +359,11 @@ Records:
 - ``top_cts.rst``: the top's clock trees, from the delayed AXI4-Lite branch
   to the balanced port registers.
 - ``top_route.rst``: the routed top, its router markers on the rotated row,
-  the shifted M6 grid that removed them, and both runs' sign-off and flat
-  timing figures.
+  the shifted M6 grid that removed them, both runs' sign-off and flat
+  timing figures, and the ECOs and sign-off of the top with closed channels
+  (top_route_10 and top_route_11).
+- ``top_channels.rst``: the channels between the tiles closed to cells, from
+  top_place_4 to top_place_12.
 - ``release.rst``: the release run, tile_route_5 and top_route_9, with both
   levels' verdicts and the own checks.
 - ``signoff.csv``: the figures that sign-off compares on its next run.

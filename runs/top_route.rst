@@ -588,3 +588,91 @@ ECO sessions of top_route_11, extracted parasitics:
    * - FF shift, hold at 10 ps
      - +3.4 ps
      - +10.0 ps, 188 cells
+
+After the ECO the swap round and the final stage ran as usual (second route
+with no violation). Sign-off of top_route_11 (``signoff run --release`` from
+the project's checkout on the release build folder) ended in SIGNOFF FAIL:
+28 checks passed, ``slack`` and ``lvs`` failed.
+
+::
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.007769 ns (at least 0), s_vis_tdata[0] to
+          u_vis_in.header_error$_SDFFE_PN0P_/D; 1 of 8362 endpoints miss
+    FAIL  lvs          6 of 7 items passed
+          fail wells: 10 n-wells reach no tap (fill every row):
+          134.568,177.8625 um, 89.154,177.8625 um, 110.916,177.8625 um, ...
+    PASS  drc          3 of 3 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_route_9 (release 1.0)
+     - top_route_11
+   * - setup, func, SS / TT / FF (ps)
+     - +3.6 / +142.8 / +196.7
+     - -7.8 / +134.8 / +207.0
+   * - setup, shift, SS (ps)
+     - +293.4
+     - +304.1
+   * - hold, both modes, SS / TT / FF (ps)
+     - +17.0 / +15.1 / +8.4
+     - +16.3 / +9.3 / +6.8
+   * - clock skew, latency at SS, clock slew at TT (ps)
+     - 56.5, 499.0, 36.4
+     - 59.9, 473.4, 30.7
+   * - port skew (ps)
+     - 29.9
+     - 33.5
+   * - static IR drop
+     - 1.54% (10.8 mV)
+     - 1.61% (11.29 mV)
+   * - power
+     - 197.3 mW
+     - 197.3 mW
+   * - placed cells, utilization
+     - 25,040, 65.7%
+     - 24,819, 65.6%
+   * - router markers, DRC
+     - 0, PASS
+     - 0, PASS
+
+Flat timing of top_route_11 across the eight tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - func SS
+     - FAIL: setup -47.1 ps at 50 endpoints (input ports into the top's
+       registers), hold +16.3 ps, skew 94.3 ps, tile insertion 235.4 to
+       235.5 ps
+   * - func FF
+     - PASS: hold +6.8 ps, skew 48.3 ps, insertion up to 139.9 ps
+   * - shift SS and FF
+     - PASS
+   * - chain hops, hold at FF
+     - feeder +19.9, tile to tile +82.1, U-turn +133.9, return +61.5 and
+       +82.1, last tile into ``post`` +43.4, return bus +9.6 ps
+
+Causes:
+
+- Wells. The hard blockages of the spine channel keep fill out of its rows,
+  so each spine buffer stands in an n-well of its own, away from the rows'
+  well ties. Release 1.0 had fill there. A spine buffer must abut a well tie,
+  or the channel rows must be filled.
+- Setup at SS. The tree step balances the top's registers to the tiles on
+  placement estimates. At the tree the top's registers came to 546 to 574 ps
+  and the tiles' pins to 302 ps plus the view's 218 ps, so the step gave the
+  spine two delay buffers (tile pins 354 ps). After routing the top's own
+  registers arrive about 90 ps earlier than estimated, for instance
+  ``u_vis_in.header_error`` at 452 ps in flat timing, while the spine's
+  buffers came out near their estimate (``u_tile0`` clock pin 329 ps). The
+  tiles' registers therefore arrive up to 94.3 ps after the top's at SS.
+  Port budgets count from the mean clock arrival of all registers, which
+  the tiles' registers dominate in flat timing, so the top's input paths
+  lose that difference (-47.1 ps); the top alone loses part of it (-7.8 ps).
+
+Picture of the routed top: ``idg_top_route_11.png``.

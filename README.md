@@ -4,11 +4,13 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 ![Routed idg_top](runs/idg_top.png)
 
-**Release 1.0 is commit 09a247f.** Both levels sign off: `signoff run --release` gave SIGNOFF PASS for `idg_tile` and `idg_top` on the build of the release run (`runs/release.rst`), and every own check passed. The design files and flow of that commit are those of commit 31520a2, from which `make signoff` built both levels from an empty build folder. The RTL is frozen (doc/plan.rst, section RTL freeze).
+**Release 1.0 is commit 09a247f, and it is still the signed-off release.** Both levels signed off: `signoff run --release` gave SIGNOFF PASS for `idg_tile` and `idg_top` on the build of the release run, and every own check passed. Its channel between the tile rows, however, is 10.78 um wide, against the specification's 10 um, and holds cells of `post` and the return bus. No own check measured the channels then.
+
+**Release 1.1 is not yet made.** The floorplan of this commit closes every channel: the tile rows are 8.088 um apart, hard blockages keep every cell but the clock spine's buffers out of the channels, and `make check-channels` measures them on the final database. Its build (run top_route_11, `runs/top_route.rst`) has not passed every check yet: flat timing across the eight tiles misses setup at SS by 47.1 ps on input ports, because the tiles' registers arrive up to 94.3 ps after the top's (see the open list). The tile is that of release 1.0: its LEF, Liberty views, netlist and DEF are byte for byte the same, and its GDS differs only in the dates of writing. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
-Figures come from the release run: `make signoff` on a clean checkout of commit 31520a2 with an empty build folder (runs tile_route_5 and top_route_9 in `runs/README.rst`), read by `signoff` (one corner at a time, extracted parasitics) and by `make flat-timing` across all eight tiles. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at FF. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
+Except for the channels, figures are those of release 1.0. They come from its release run: `make signoff` on a clean checkout of commit 31520a2 with an empty build folder (runs tile_route_5 and top_route_9 in `runs/README.rst`), read by `signoff` (one corner at a time, extracted parasitics) and by `make flat-timing` across all eight tiles. Timing is at SS with 5% OCV and 27 ps setup uncertainty, hold at FF. SRAM timing rests on typical-only Liberty, so figures through a macro are estimates.
 
 | Target | Specification | Measured | Run or check |
 | --- | --- | --- | --- |
@@ -31,6 +33,7 @@ Figures come from the release run: `make signoff` on a clean checkout of commit 
 | Router violations | none | 0 at both levels | signoff routing |
 | DRC | none | PASS at both levels (on the deck's sample of windows) | signoff drc |
 | Coverage | 90% of lines and branches | top 100% lines, 99.65% branches; tile 100% | signoff coverage, in CI |
+| Channels between tiles | at most 10 um, plain | release 1.0: 10.78 um between the rows, with cells of `post` and the return bus in it (missed); this commit (top_route_11): 2.232 um in the rows, 8.088 um between them, no cell in them but 12 clock spine buffers and 88 well ties | floorplan, check-channels |
 | Die outline | fixed at RTL freeze | tile 66.888 x 66.984 um, top 327.402 x 250.830 um | floorplan |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release` | release run |
 
@@ -41,12 +44,16 @@ The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,3
 Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, sign-off at both levels, flat timing, the own checks listed below, the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`).
 
 Open, or known weaknesses:
+- Release 1.1 is not made. The build of this commit's flow (run top_route_11, `runs/top_route.rst`) fails two items, so neither it nor this commit is signed off:
+  - Sign-off's LVS at the top fails its well check: 10 n-wells in the spine channel reach no tap. The channel's hard blockages keep fill out of its rows, so each clock-spine buffer stands in a well of its own. A spine buffer must abut a well tie, or the channel's rows must be filled.
+  - Flat timing misses setup at SS by 47.1 ps on input ports (50 endpoints, `s_vis_tdata` and `m_sg_tready` into the top's registers), and its skew at SS is 94.3 ps. The tree step balanced the top's registers to the tiles on placement estimates, which put the top's own tree about 90 ps later than it came out after routing, and so it gave the spine two delay buffers that it did not need. Flat timing references the port budgets to the mean of all registers, which the tiles' registers dominate. The top alone, with the tiles as timing views, meets its budgets.
+- The channel between the tile rows is 10.78 um wide in release 1.0, against the specification's 10 um. This commit's floorplan corrects it (8.088 um, `make check-channels`), but no release carries it yet.
+- In release 1.0 part of `post` lies in the channel between the tile rows, so two neighbouring scan flops of `post` are clocked 64 ps apart at FF, and their hop holds +8.4 ps only through the ECO's 10 ps shift margin. In top_route_11 `post` lies by the screen and accumulator SRAMs (x 133 to 241 um, y 28 to 103 um), and the last tile's exit into `post` holds +43.4 ps at FF in flat timing (+10.3 ps in release 1.0).
+- The return bus's second stage (`ret_post`) still stands beside the first in the west column (x 35.5 to 39.1 um), not along the bus. No placement of it along the bus was tried in this round; top_route_4's attempt had ended chain 19 far from its port (doc/plan.rst, section Return bus).
 - `signoff/pending` is empty; nothing is waived.
 - Three mutant survivors at the top change no port in any cycle (`runs/mutant_base.rst`).
-- The channel between the tile rows is 10.78 um wide in release 1.0, against the specification's 10 um for the channels between abutting tiles. Row 2 is raised from 8 um above row 1 to the next origin that is on the top's site rows and on the M4 and M6 tracks at once, a lattice of 8.64 um (`flow/top/floorplan.tcl`). No own check measured the channels, and the channel is not plain: besides the clock spine, the placer put flops, a clock gate and buffers of `post` and the return bus into it (doc/plan.rst, section Return bus).
-- Part of `post` lies in the channel between the tile rows, north of row 1, and part in the strip below it, so its clock leaves are long: two neighbouring scan flops of `post` are clocked 64 ps apart at FF. Their hop holds +8.4 ps only because the ECO keeps 10 ps on the shift mode's paths (`runs/top_route.rst`, top_route_5 to top_route_8).
 - The SRAM models are typical only, so every figure through a macro is an estimate.
-- In the release run the sign-off command found no specification lock beside the clean checkout, so its lock check was not applicable there; the `--release` runs, made from the project's own checkout on the same build, passed it.
+- In the release run of 1.0 the sign-off command found no specification lock beside the clean checkout, so its lock check was not applicable there; the `--release` runs, made from the project's own checkout on the same build, passed it.
 
 ## Building and testing
 
@@ -71,9 +78,10 @@ Other targets:
 | `make check-scan` | a shift through every chain of both levels' final netlists |
 | `make check-reset-x` | four-state Icarus runs: no control output unknown after reset |
 | `make check-slvt`, `make check-chain-pins` | SLVT share and chain pin offsets on the final databases |
+| `make check-channels` | width of every channel between neighbouring tiles and every standard cell in one, on the top's final database |
 | `make check-faults`, `make handoff-faults` | feed each own check a broken input, which it must fail |
 
-Where `signoff` measures nothing, these own checks stand in: flat timing with skew and insertion delay, the scan shift, the four-state reset run, the SLVT share, the chain pin offsets, the tile's starting utilization and the top's south-edge pin order (`scripts/check_floorplan.tcl`).
+Where `signoff` measures nothing, these own checks stand in: flat timing with skew and insertion delay, the scan shift, the four-state reset run, the SLVT share, the chain pin offsets, the channels between the tiles (`scripts/check_channels.tcl`), the tile's starting utilization and the top's south-edge pin order (`scripts/check_floorplan.tcl`). `scripts/gds_digest.py` hashes a GDS with its date records zeroed, so that two streams of the same layout compare equal.
 
 ## Layout of the repository
 
