@@ -676,3 +676,34 @@ Causes:
   lose that difference (-47.1 ps); the top alone loses part of it (-7.8 ps).
 
 Picture of the routed top: ``idg_top_route_11.png``.
+
+The tile under top_route_11
+---------------------------
+
+The shared flow files changed in this round (the legalizer's reach, the
+keep-out hook of the floorplan and the global router's level arguments), so
+the tile was built again: once from an empty build folder at commit 09a247f
+(release 1.0), and once at commit b3c4954, from its floorplan and from its
+global route on. Neither sets any of the new settings. The files compare
+as follows (SHA-256, GDS by ``scripts/gds_digest.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - 09a247f
+     - b3c4954
+   * - ``idg_tile.lef``, ``idg_tile_ss.lib``, ``idg_tile_tt.lib``,
+       ``idg_tile_ff.lib``, ``6_final.v``, ``6_final.def``
+     - byte for byte the same (``26f44c43``, ``ec9dc4df``, ``d94480e0``,
+       ``2009f0b1``, ``b0c0484c``, ``f3bf50ac``)
+     - the same
+   * - ``6_final.gds``
+     - ``f40e5c36``
+     - ``e4b0d4b6``; with the date records zeroed both ``e2090526``
+   * - ``6_final.spef``
+     - ``f9191490``
+     - ``6c582ca3``; the same but for its ``*DATE`` line
+
+``signoff run --release`` on that tile gave SIGNOFF PASS with 28 checks:
+setup +4.5 ps and hold +2.9 ps, 16.094 mW, the figures of tile_route_5.
