@@ -6,7 +6,7 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 **Release 1.0 is commit 09a247f, and it is still the signed-off release.** Both levels signed off: `signoff run --release` gave SIGNOFF PASS for `idg_tile` and `idg_top` on the build of the release run, and every own check passed. Its channel between the tile rows, however, is 10.78 um wide, against the specification's 10 um, and holds cells of `post` and the return bus. No own check measured the channels then.
 
-**Release 1.1 is not yet made.** The floorplan of this commit closes every channel: the tile rows are 8.088 um apart, hard blockages keep every cell but the clock spine's buffers out of the channels, and `make check-channels` measures them on the final database. Its build (run top_route_11, `runs/top_route.rst`) has not passed every check yet: flat timing across the eight tiles misses setup at SS by 47.1 ps on input ports, because the tiles' registers arrive up to 94.3 ps after the top's (see the open list). The tile is that of release 1.0: its LEF, Liberty views, netlist and DEF are byte for byte the same, and its GDS differs only in the dates of writing. The RTL is frozen (doc/plan.rst, section RTL freeze).
+**Release 1.1 is not yet made.** The floorplan of this commit closes every channel: the tile rows are 8.088 um apart, hard blockages keep every cell but the clock spine's buffers out of the channels, and `make check-channels` measures them on the final database. Its build (run top_route_11, `runs/top_route.rst`) is not signed off: `signoff run --release` gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top (LVS wells, and setup at SS by 7.8 ps on one input port), and flat timing misses setup at SS by 47.1 ps on input ports, because the tiles' registers arrive up to 94.3 ps after the top's (see the open list). Every other own check passed on it, the channel check included. The tile is that of release 1.0: its LEF, Liberty views, netlist and DEF are byte for byte the same, and its GDS differs only in the dates of writing. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -44,9 +44,11 @@ The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,3
 Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, sign-off at both levels, flat timing, the own checks listed below, the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`).
 
 Open, or known weaknesses:
-- Release 1.1 is not made. The build of this commit's flow (run top_route_11, `runs/top_route.rst`) fails two items, so neither it nor this commit is signed off:
+- Release 1.1 is not made. The build of this commit's flow (run top_route_11, `runs/top_route.rst`) fails three items, so neither it nor this commit is signed off:
   - Sign-off's LVS at the top fails its well check: 10 n-wells in the spine channel reach no tap. The channel's hard blockages keep fill out of its rows, so each clock-spine buffer stands in a well of its own. A spine buffer must abut a well tie, or the channel's rows must be filled.
-  - Flat timing misses setup at SS by 47.1 ps on input ports (50 endpoints, `s_vis_tdata` and `m_sg_tready` into the top's registers), and its skew at SS is 94.3 ps. The tree step balanced the top's registers to the tiles on placement estimates, which put the top's own tree about 90 ps later than it came out after routing, and so it gave the spine two delay buffers that it did not need. Flat timing references the port budgets to the mean of all registers, which the tiles' registers dominate. The top alone, with the tiles as timing views, meets its budgets.
+  - Flat timing misses setup at SS by 47.1 ps on input ports (50 endpoints, `s_vis_tdata` and `m_sg_tready` into the top's registers), and its skew at SS is 94.3 ps. The tree step balanced the top's registers to the tiles on placement estimates, which put the top's own tree about 90 ps later than it came out after routing, and so it gave the spine two delay buffers that it did not need. Port budgets count from the mean clock arrival of all registers, which the tiles' registers dominate in flat timing.
+  - Sign-off of the top alone, with the tiles as timing views, misses the worst of those paths (`s_vis_tdata[0]` into `u_vis_in.header_error`) by 7.8 ps at SS.
+  - The next round should place each spine buffer against a well tie, and take the spine's delay buffers from a balance read after routing or leave them out.
 - The channel between the tile rows is 10.78 um wide in release 1.0, against the specification's 10 um. This commit's floorplan corrects it (8.088 um, `make check-channels`), but no release carries it yet.
 - In release 1.0 part of `post` lies in the channel between the tile rows, so two neighbouring scan flops of `post` are clocked 64 ps apart at FF, and their hop holds +8.4 ps only through the ECO's 10 ps shift margin. In top_route_11 `post` lies by the screen and accumulator SRAMs (x 133 to 241 um, y 28 to 103 um), and the last tile's exit into `post` holds +43.4 ps at FF in flat timing (+10.3 ps in release 1.0).
 - The return bus's second stage (`ret_post`) still stands beside the first in the west column (x 35.5 to 39.1 um), not along the bus. No placement of it along the bus was tried in this round; top_route_4's attempt had ended chain 19 far from its port (doc/plan.rst, section Return bus).
