@@ -62,7 +62,7 @@ Timing is the flow's own at SS with placement or global-route parasitics.
      - global route -5.0 ps; routed with no violation; ECO in
        ``top_route.rst``
    * - top_route_11
-     - the same on the final tile views, built from an empty build folder
+     - the same on the final tile views, in the release build folder
      - sign-off fails on LVS wells and setup at SS (-7.8 ps); flat timing
        -47.1 ps at SS; ``top_route.rst``
 

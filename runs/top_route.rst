@@ -589,6 +589,15 @@ ECO sessions of top_route_11, extracted parasitics:
      - +3.4 ps
      - +10.0 ps, 188 cells
 
+The build folder of top_route_11 began empty, in a clean clone of commit
+53eb5d2, where ``make`` built the tile. The clone was then brought forward
+and ``make signoff`` started again each time, so that every stage ran again
+whose inputs' content had changed: the top from its floorplan at f0e214a,
+from its global route at b3c4954 (the tile too, from its global route) and
+from its ECO at 5b4e706. No flow or design file changed after 5b4e706. The
+sign-off command and the own checks then ran side by side on that folder,
+in place of the sequence of ``make signoff``.
+
 After the ECO the swap round and the final stage ran as usual (second route
 with no violation). Sign-off of top_route_11 (``signoff run --release`` from
 the project's checkout on the release build folder) ended in SIGNOFF FAIL:
