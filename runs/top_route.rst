@@ -684,6 +684,16 @@ Causes:
   the tiles' registers dominate in flat timing, so the top's input paths
   lose that difference (-47.1 ps); the top alone loses part of it (-7.8 ps).
 
+The tiles' scan paths in the top alone, read at SS in an OpenSTA session on
+the final database with its SPEF and the functional SDC: every tile scan
+input keeps at least +95.1 ps (``u_tile2/scan_in[1]``), every scan output
+at least +5.8 ps (``scan_out[8]``). The spine's two delay buffers take
+about 60 ps at SS. Without them the scan inputs would keep about +35 ps and
+the flat input ports gain about as much as they miss, but hold from the
+tiles into the top at FF would lose about 35 ps (the exit into ``post`` holds
++43.4 ps). These are estimates from the figures above; no run was made
+without those buffers.
+
 Picture of the routed top: ``idg_top_route_11.png``.
 
 The tile under top_route_11
