@@ -694,6 +694,13 @@ tiles into the top at FF would lose about 35 ps (the exit into ``post`` holds
 +43.4 ps). These are estimates from the figures above; no run was made
 without those buffers.
 
+The well fix was tried on a copy of top_route_11's final database, outside
+the flow: a TAPCELL_ASAP7_75t_L placed against 11 of the 12 spine buffers
+(the twelfth had no free site on either side), the GDS streamed again, and
+``signoff run --only lvs`` on that copy passed all 7 items, wells included.
+The flow does not place these ties yet, and the copy was not timed or
+routed again.
+
 Picture of the routed top: ``idg_top_route_11.png``.
 
 The tile under top_route_11

@@ -45,7 +45,7 @@ Closed: the specification (`doc/`), the bit-exact reference model (`model/`), th
 
 Open, or known weaknesses:
 - Release 1.1 is not made. The build of this commit's flow (run top_route_11, `runs/top_route.rst`) fails three items, so neither it nor this commit is signed off:
-  - Sign-off's LVS at the top fails its well check: 10 n-wells in the spine channel reach no tap. The channel's hard blockages keep fill out of its rows, so each clock-spine buffer stands in a well of its own. A spine buffer must abut a well tie, or the channel's rows must be filled.
+  - Sign-off's LVS at the top fails its well check: 10 n-wells in the spine channel reach no tap. The channel's hard blockages keep fill out of its rows, so each clock-spine buffer stands in a well of its own. A spine buffer must abut a well tie, or the channel's rows must be filled. Well ties placed against the spine buffers of a copy of the final database, outside the flow, passed the LVS check (`runs/top_route.rst`).
   - Flat timing misses setup at SS by 47.1 ps on input ports (50 endpoints, `s_vis_tdata` and `m_sg_tready` into the top's registers), and its skew at SS is 94.3 ps. The tree step balanced the top's registers to the tiles on placement estimates, which put the top's own tree about 90 ps later than it came out after routing, and so it gave the spine two delay buffers that it did not need. Port budgets count from the mean clock arrival of all registers, which the tiles' registers dominate in flat timing.
   - Sign-off of the top alone, with the tiles as timing views, misses the worst of those paths (`s_vis_tdata[0]` into `u_vis_in.header_error`) by 7.8 ps at SS.
   - The next round should place each spine buffer against a well tie, and take the spine's delay buffers from a balance read after routing or leave them out.
