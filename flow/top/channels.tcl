@@ -51,6 +51,22 @@ proc fix_on_row {inst {reserve 0}} {
   error "no free sites for [$inst getName] near [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
 
+# A cell fixed in a channel row stands in an n-well of its own, because the
+# channel's blockages keep fill out of those rows, and sign-off's LVS wants a
+# tap in every n-well (10 spine buffers of top_route_11 failed it). Such a
+# cell is fixed with a well tie abutting its east side, in the same row and
+# orientation, so that the two share the well.
+proc fix_with_well_tie {inst} {
+  set block [ord::get_db_block]
+  set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+  fix_on_row $inst [expr {[[$inst getMaster] getWidth] + [$tap_master getWidth]}]
+  set tap [odb::dbInst_create $block $tap_master welltie_[$inst getName]]
+  $tap setOrient [$inst getOrient]
+  $tap setLocation [[$inst getBBox] xMax] [[$inst getBBox] yMin]
+  $tap setPlacementStatus FIRM
+  return $tap
+}
+
 # CHANNELS
 # The channels between neighbouring tiles: three in each row and the spine
 # channel between the rows, as boxes in database units.

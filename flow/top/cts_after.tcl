@@ -280,11 +280,14 @@ if {[llength $spine_pins]} {
   }
   [$spine_root findITerm A] connect $feed
   source flow/top/channels.tcl
+  set ties 0
   foreach inst [$block getInsts] {
     if {[string match clkbuf_spine_* [$inst getName]]} {
-      fix_on_row $inst
+      fix_with_well_tie $inst
+      incr ties
     }
   }
+  puts "tile spine: $ties buffers fixed, each against a well tie of its own"
   block_channels
   puts "tile spine: [llength $spine_pins] pins in [llength $pairs] columns, $spine_count buffers, $feed_count feed buffers"
 }
@@ -305,6 +308,12 @@ detailed_placement
 # takes them at its root when the tiles are early. The leaves then meet the
 # latest of both. Of three passes, the later two take the delay of one buffer
 # from what the pass before changed and also remove buffers that overshot.
+# The spine itself takes no delay buffers. On placement estimates the top's
+# leaves came out about 90 ps later than routed, and the spine's buffers
+# within about 25 ps, so the two delay buffers that the spine was given to
+# meet the estimate put the tiles' registers up to 94.3 ps after the top's
+# at SS in flat timing (top_route_11). The spine's estimate still sets the
+# target when it is the latest.
 proc pin_arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
@@ -345,7 +354,7 @@ proc leaf_arrivals {} {
 # The tree cell above, passing over the delay buffers that belong to a cell.
 proc tree_parent {inst} {
   set driver [net_driver [[clock_input $inst] getNet]]
-  while {$driver ne "" && [regexp {^clkbuf_(spine_)?delay_} [$driver getName]]} {
+  while {$driver ne "" && [string match clkbuf_delay_* [$driver getName]]} {
     set driver [net_driver [[clock_input $driver] getNet]]
   }
   if {$driver ne "" && [tree_cell $driver]} {
@@ -359,14 +368,10 @@ proc insert_delay {inst count} {
   set input [clock_input $inst]
   set net [$input getNet]
   lassign [$inst getLocation] x y
-  set spine [string match clkbuf_spine_* [$inst getName]]
   for {set stage 0} {$stage < $count} {incr stage} {
-    set name [expr {$spine ? "clkbuf_spine_delay_$delay_count" : "clkbuf_delay_$delay_count"}]
+    set name clkbuf_delay_$delay_count
     incr delay_count
     set net [new_clock_buffer $delay_master $name $x $y $net]
-    if {$spine} {
-      fix_on_row [$block findInst $name]
-    }
     dict lappend delay_chains [$inst getName] $name
   }
   $input disconnect
@@ -457,6 +462,7 @@ foreach pass {1 2 3} {
   set removed 0
   set applied [dict create]
   dict for {name count} $more {
+    if {[string match clkbuf_spine_* $name]} continue
     set inst [$block findInst $name]
     set parent [tree_parent $inst]
     set remove [dict get $fewer $name]
@@ -670,5 +676,6 @@ dict for {name inst} $port_insts {
 }
 puts "port registers moved: $moved"
 
-# The blockages are cut again around any delay buffer of the spine.
+# The blockages are laid again around every cell fixed in a channel, which
+# are the spine's buffers and well ties alone.
 block_channels
