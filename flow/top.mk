@@ -4,7 +4,7 @@ idg_top_RTL := rtl/clock_gate.sv rtl/clock_div.sv rtl/sync_reset.sv \
   rtl/sram_256x128.sv rtl/sram_64x256.sv rtl/axil_regs.sv rtl/vis_in.sv \
   rtl/scr_in.sv rtl/feeder.sv rtl/post.sv rtl/drain.sv rtl/idg_top.sv
 idg_top_SDC := constraints/idg_top.func.sdc
-idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/channels.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/top/return_bus.tcl
+idg_top_SCRIPTS := flow/top/floorplan.tcl flow/top/channels.tcl flow/top/pins.tcl flow/top/pdn.tcl
 
 # MACROS
 # The tile enters as its placed abstract and one timing view a corner. The

@@ -125,8 +125,3 @@ foreach {prefix centre} $groups {
 # placement would buffer it before the tree exists. The placement stage
 # clears the mark again once its own repair has run.
 [[ord::get_db_block] findNet clk] setDoNotTouch 1
-
-# RETURN BUS STAGE
-# Placed once the flops are scan flops, the well ties are in and the tiles'
-# scan buffers are fixed.
-source flow/top/return_bus.tcl
