@@ -101,10 +101,14 @@ idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_I
 # difference between extractions. The second route of top_route_5 took 8
 # endpoints at FF from +3.0 to -5.4 ps. A margin of 10 ps in every session
 # (top_route_6) added 325 hold cells in func and left setup at -32.5 ps at SS
-# after the second route. Here the paths of the shift mode keep 10 ps from
-# one more FF shift session, and the rest 3 ps. With the channels closed,
-# shift-mode hold still stood at +3.5 ps before that session, which added 171
-# cells (top_route_10). Slew is repaired with 10% to spare before the second
+# after the second route. Here the scan hops keep 10 ps from one more FF
+# shift session, and the rest 3 ps. With the channels closed, shift-mode hold
+# still stood at +3.5 ps before that session, which added 171 cells
+# (top_route_10). That session once covered every endpoint of the shift
+# mode, and in top_route_12 it buffered the input stem of s_vis_tdata[2]
+# after the SS setup session, which left u_vis_in.header_error at -6.4 ps
+# in sign-off; constraints/idg_top.scan_hops.sdc now limits it to the hops.
+# Slew is repaired with 10% to spare before the second
 # route. The load-group repeaters of flow/eco_split.tcl served a scan-enable
 # group of post in the spine channel, and with post out of the channel they
 # found no net, so the top no longer runs them.
