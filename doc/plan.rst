@@ -197,14 +197,20 @@ our own surround it:
 - The eight tile clock pins hang on a spine of seven BUFx12 along the channel
   between the rows, one buffer for each pair of tiles. BUFx12 feed buffers
   every 50 um carry the clock from the channel's west end to the spine's
-  root. Every spine buffer is fixed on the channel's rows, and the channel's
-  blockages are cut around it, because the channel is closed to every other
-  cell.
+  root. Every spine buffer is fixed on the channel's rows with a well tie
+  abutting its east side in the same row, and the channel's blockages are
+  cut around both, because the channel is closed to every other cell and
+  so its rows get no fill that would join the buffer's n-well to the rows'
+  own ties.
 - Every branch of the top's own tree gets delay buffers up to the later of
   its latest leaf and the tile pin arrival plus the clock-tree path of the
   tile's timing view, so that the top's registers and SRAMs are balanced to
   the tiles' inner registers. The delay shared by all leaves of a branch is
-  added once, ahead of the branch.
+  added once, ahead of the branch. The spine itself takes no delay buffers:
+  on placement estimates the top's leaves come out later than routed by
+  about 56 ps at SS (late arrivals) and the spine by about 24 ps
+  (top_route_12), so delay buffers that met the estimate put the tiles' registers after the top's
+  (top_route_11, 94.3 ps of skew in flat timing).
 - Every SRAM and every register at a stream or AXI4-Lite port that lies more
   than 20 ps from the mean arrival of those registers is then moved to a
   leaf that arrives within 20 ps of it, or gets one to three buffers of its
@@ -268,8 +274,8 @@ Channels
   8.088 um.
 - Every channel is plain. Hard blockages keep the placer and every repair,
   tree and ECO step out of the channels. The spine channel holds the clock
-  spine's buffers, fixed there by the clock tree step, and the well ties of
-  its rows. The reset, scan-enable, tile-ID and scan wires of the tiles cross
+  spine's buffers, each fixed there by the clock tree step against a well
+  tie of its own, and the well ties of its rows. The reset, scan-enable, tile-ID and scan wires of the tiles cross
   it as wires. Each scan pin of a tile has a buffer of its own in the strip
   right below row 1, and the wire from that buffer to the pin is left out of
   every repair, because a repeater on it would have to stand in the channel.
@@ -646,7 +652,7 @@ eight hold buffers. The bus meets setup and hold at both corners in both
 modes, so this placement does not fail sign-off, but it leaves the second
 stage without its purpose.
 
-With the channels closed (top_route_11), the placer puts ``post`` by the
+With the channels closed (top_route_11, and top_route_14 on the same placement), the placer puts ``post`` by the
 screen and accumulator SRAMs (10th to 90th percentile x 133 to 241 um, y 28
 to 103 um) and ``drain`` by the accumulators (x 220 to 288 um). Flat timing
 at FF holds the last tile's exit into ``post`` by +43.4 ps. ``ret_post``
@@ -661,6 +667,21 @@ output missed setup by 67 ps at SS after global routing, and repair could not
 close it, so the run was stopped before detailed routing and the placement
 withdrawn. Moving the stage needs the chain ends kept near the west edge
 first.
+
+A second try fixed the same 93 cells in the same strip on the floorplan of
+the closed channels (run top_route_13, a copy stopped after global routing).
+The placer then put ``ret_west`` at the foot of the west column (x 43 to
+59 um, y 94 to 103 um) and ``post`` at x 163 to 277 um, and the return hops
+kept +469.5, +613.4 and +427.8 ps at SS on placement estimates. The chain
+ends stayed near their ports. But after global routing ``scan_out[8]`` from
+``u_tile4`` missed setup at SS by 12.5 ps: four of the seven 60 um segments
+of its repeater chain lay on M2 (40 to 49 ps each, against 29 ps on M4 and
+M6). At the start of global routing those nets ranked about 1,400th of
+27,182 by slack, outside the 2% that the resistance-aware router lifts, and
+a copy with 10% left them on M2 as well. The scan ports of the east tiles
+then had no clock offset that met both ways (``scan_in[6]`` +7.1 ps), so
+the try was withdrawn. Moving the stage needs the east tiles' scan output
+chains held on M4 or above first.
 
 The stage therefore stays where the placer puts it. The bus meets setup and
 hold at both corners in both modes with the figures above, and the short hop

@@ -347,6 +347,33 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 0
      - 82,122 (die)
+   * - top_route_12
+     - top
+     - GDS, sign-off's slack fails
+     - -6.4
+     - -6.4
+     - +2.5
+     - 0
+     - not run
+     - 82,122 (die)
+   * - top_route_13
+     - top
+     - global route (copy, withdrawn)
+     - -12.5
+     - -12.5
+     - not kept
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - top_route_14
+     - top
+     - GDS, sign-off
+     - +8.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 
@@ -361,7 +388,7 @@ Records:
 - ``top_route.rst``: the routed top, its router markers on the rotated row,
   the shifted M6 grid that removed them, both runs' sign-off and flat
   timing figures, and the ECOs and sign-off of the top with closed channels
-  (top_route_10 and top_route_11).
+  (top_route_10 to top_route_14).
 - ``top_channels.rst``: the channels between the tiles closed to cells, from
   top_place_4 to top_place_12.
 - ``release.rst``: the release run, tile_route_5 and top_route_9, with both

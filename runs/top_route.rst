@@ -703,6 +703,137 @@ routed again.
 
 Picture of the routed top: ``idg_top_route_11.png``.
 
+top_route_12 to top_route_14
+----------------------------
+
+Three runs on the closed channels, each started from a finding of the one
+before. All at THREADS=8 unless said otherwise.
+
+top_route_12 (commit 999f76d, on top_route_11's placement, which came out
+byte for byte the same): the tree step fixes each spine buffer against a
+well tie of its own, and the spine takes no delay buffers. At the tree the
+tile pins stayed at 301.5 to 302.2 ps (354 ps in top_route_11) and the top's
+leaves at 545.3 to 572.6 ps. ``signoff run --only
+slack,lvs,clocks,electrical,routing``:
+
+- ``lvs`` PASS, 7 of 7: the wells of the spine channel reach their ties.
+- ``slack`` FAIL: setup at SS -6.4 ps on ``s_vis_tdata[2]`` to
+  ``u_vis_in.header_error``; hold +2.5 ps. The input's stem carried four
+  hold buffers ahead of the SRAM write data and of the header check. Three
+  came from the tree and global-route stages; the fourth (``hold8986``,
+  19 ps at SS) came from the ECO's 10 ps FF shift session, which ran after
+  the SS setup session and covered every endpoint of the shift mode, the
+  SRAM inputs included. The ECO's own SS session had left +8.0 ps before it.
+- Flat timing: func SS -0.6 ps (``scan_out[12]`` from ``u_tile6``), func FF
+  hold -4.3 ps and shift FF hold -4.9 ps (``s_scr_tdata[108]`` into
+  ``u_scr_q1``), skew 66.6 ps at SS and 46.1 ps at FF (94.3 ps at SS in
+  top_route_11).
+- Placement estimates against routed arrivals at SS: the top's leaves came
+  out about 56 ps earlier than estimated (estimate about 560 ps, sign-off's
+  port reference 504.4 ps), the tile pins about 24 ps earlier (302 ps
+  against 273 to 283 ps).
+
+top_route_13 (commit 47fbccf, THREADS=4, a copy stopped after global
+routing): the return bus's second stage fixed at the input of ``post``
+(plan, section Return bus). Setup at SS after global routing -12.5 ps on
+``scan_out[8]`` from ``u_tile4``: four of the seven 60 um segments of its
+repeater chain lay on M2 (40 to 49 ps each, 29 ps on M4 and M6), and the
+nets ranked about 1,400th of 27,182 by slack when global routing began, on
+placement estimates (+33.6 ps). A second copy with 10% critical nets in
+place of 2% left them on M2 and put ``scan_in[9]`` into ``u_tile4`` at
+-9.9 ps. The change was reverted (4e8cf18).
+
+top_route_14 (commit 1775b89): top_route_12 with the 10 ps FF shift
+session limited to the scan hops by ``constraints/idg_top.scan_hops.sdc``
+(the scan inputs of flops and tiles and the scan output ports; 8,757 other
+endpoints taken out of that session alone). Its build folder began empty in
+a clean clone: the tile was built there at commit 2c6b2e6, whose tile
+inputs are those of 1775b89, and the top from synthesis at 1775b89. Up to
+global routing the top's databases are byte for byte those of top_route_12.
+``signoff run --release`` on the top, from the project's checkout at
+1775b89 with that build folder: SIGNOFF PASS, 30 checks passed (frozen,
+antenna, rebuilt and faults not applicable), the lock compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_route_11
+     - top_route_14
+   * - setup, func, SS / TT / FF (ps)
+     - -7.8 / +134.8 / +207.0
+     - +8.3 / +143.5 / +203.1, TNS 0
+   * - setup, shift, SS (ps)
+     - +304.1
+     - +298.3
+   * - hold, both modes, SS / TT / FF (ps)
+     - +16.3 / +9.3 / +6.8
+     - +13.4 / +11.0 / +3.8
+   * - clock skew, latency at SS, clock slew (ps)
+     - 59.9, 473.4, 30.7
+     - 60.4, 475.1, 31.9
+   * - port skew (ps)
+     - 33.5
+     - 31.4
+   * - static IR drop
+     - 1.61% (11.29 mV)
+     - 1.61% (11.29 mV)
+   * - power
+     - 197.3 mW
+     - 197.3 mW
+   * - placed cells, utilization
+     - 24,819, 65.6%
+     - 24,900, 65.6%
+   * - router markers, DRC, LVS
+     - 0, PASS, FAIL (wells)
+     - 0, PASS, PASS
+
+Own checks on top_route_14, run side by side on its build folder: check-floorplan,
+check-slvt (tile 7.4%, top 5.1%), check-chain-pins (3,248 pins on track,
+1,218 pairs), check-channels (2.232 um in the rows, 8.088 um between them,
+U-turn column 10.818 um; no cell in a channel but 10 spine buffers, and 98
+well ties), check-scan-tile and check-scan-top (2 and 20 chains),
+check-reset-x (7 and 14 runs) passed. ``make flat-timing`` failed (below).
+``make check-faults`` and ``make handoff-files`` passed (every broken input
+failed its check; the views within 2 ps, 1,222 tile and 1,494 top figures);
+``make handoff-faults`` passed. ``signoff run --release`` on the tile from the same
+checkout and build folder: SIGNOFF PASS, 28 checks (setup +4.5 ps, hold
++2.9 ps, 16.094 mW, the figures of tile_route_5).
+
+Picture of the routed top: ``idg_top_route_14.png``.
+
+Flat timing of top_route_14 (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - func SS
+     - FAIL: setup -4.2 ps at one endpoint, ``scan_in[5]`` into the first
+       flop of a chain of ``u_tile2``; hold +13.4 ps; skew 66.5 ps; tile
+       insertion 235.4 to 235.5 ps
+   * - func FF
+     - PASS: hold +1.6 ps, skew 46.1 ps, insertion 139.9 ps
+   * - shift SS and FF
+     - PASS: setup +305.3 ps at SS, hold +1.7 ps at FF
+   * - chain hops, hold at FF
+     - feeder +45.3, tile to tile +82.1, U-turn +138.0, return +61.5 and
+       +82.6, last tile into ``post`` +44.9, return bus +8.5 ps
+
+The failing path is a scan path that the functional mode times against the
+355 ps port budget, as the configuration gives every scan port in func. Its
+buffer in the strip below row 1 drives about 70 um of plain wire (31 fF) up
+the channel between ``u_tile1`` and ``u_tile2`` to the tile's pin, and the
+tile's input hold buffer (``hold2110``, BUFx2) then takes 144.9 ps with the
+wire. The top alone, timed through the tile's view, kept at least +57.9 ps
+on the tiles' scan inputs in top_route_12 (``u_tile2/scan_in[1]`` +57.9 ps).
+Reasoning, not measured: the gap of about 62 ps suggests that the view's
+setup arc does not carry what the slow edge at the pin costs inside the
+tile, and the views check compares the views at slews that the check
+chooses, not at this one. Not fixed in this round; a stronger buffer in the
+strip, or a scan buffer nearer the pin, would address it.
+
 The tile under top_route_11
 ---------------------------
 

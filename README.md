@@ -6,7 +6,7 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 **Release 1.0 is commit 09a247f, and it is still the signed-off release.** Both levels signed off: `signoff run --release` gave SIGNOFF PASS for `idg_tile` and `idg_top` on the build of the release run, and every own check passed. Its channel between the tile rows, however, is 10.78 um wide, against the specification's 10 um, and holds cells of `post` and the return bus. No own check measured the channels then.
 
-**Release 1.1 is not yet made.** The floorplan of this commit closes every channel: the tile rows are 8.088 um apart, hard blockages keep every cell but the clock spine's buffers out of the channels, and `make check-channels` measures them on the final database. Its build (run top_route_11, `runs/top_route.rst`) is not signed off: `signoff run --release` gave SIGNOFF PASS for the tile and SIGNOFF FAIL for the top (LVS wells, and setup at SS by 7.8 ps on one input port), and flat timing misses setup at SS by 47.1 ps on input ports, because the tiles' registers arrive up to 94.3 ps after the top's (see the open list). Every other own check passed on it, the channel check included. The tile is that of release 1.0: its LEF, Liberty views, netlist and DEF are byte for byte the same, and its GDS differs only in the dates of writing. The RTL is frozen (doc/plan.rst, section RTL freeze).
+**Release 1.1 is not yet made.** The floorplan of this commit closes every channel: the tile rows are 8.088 um apart, hard blockages keep every cell but the clock spine's buffers (each against a well tie of its own) out of the channels, and `make check-channels` measures them on the final database. Its build, run top_route_14 (`runs/top_route.rst`), made from commit 1775b89 in a clean clone with an empty build folder, passes sign-off at both levels: `signoff run --release` gave SIGNOFF PASS for `idg_top` (30 checks) and for `idg_tile` (28 checks). Every own check passed on it but one: flat timing across the eight tiles misses setup at SS by 4.2 ps on one endpoint, a scan path from `scan_in[5]` into the first flop of a chain of `u_tile2`, which the functional mode times against the 355 ps port budget (see the open list). So 1.1 does not meet the release bars yet. The tile is that of release 1.0: its LEF, Liberty views, netlist and DEF are byte for byte the same, and its GDS differs only in the dates of writing. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ Except for the channels, figures are those of release 1.0. They come from its re
 | Router violations | none | 0 at both levels | signoff routing |
 | DRC | none | PASS at both levels (on the deck's sample of windows) | signoff drc |
 | Coverage | 90% of lines and branches | top 100% lines, 99.65% branches; tile 100% | signoff coverage, in CI |
-| Channels between tiles | at most 10 um, plain | release 1.0: 10.78 um between the rows, with cells of `post` and the return bus in it (missed); this commit (top_route_11): 2.232 um in the rows, 8.088 um between them, no cell in them but 12 clock spine buffers and 88 well ties | floorplan, check-channels |
+| Channels between tiles | at most 10 um, plain | release 1.0: 10.78 um between the rows, with cells of `post` and the return bus in it (missed); this commit (top_route_14): 2.232 um in the rows, 8.088 um between them, no cell in them but 10 clock spine buffers and 98 well ties | floorplan, check-channels |
 | Die outline | fixed at RTL freeze | tile 66.888 x 66.984 um, top 327.402 x 250.830 um | floorplan |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release` | release run |
 
@@ -44,14 +44,12 @@ The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,3
 Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, sign-off at both levels, flat timing, the own checks listed below, the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`).
 
 Open, or known weaknesses:
-- Release 1.1 is not made. The build of this commit's flow (run top_route_11, `runs/top_route.rst`) fails three items, so neither it nor this commit is signed off:
-  - Sign-off's LVS at the top fails its well check: 10 n-wells in the spine channel reach no tap. The channel's hard blockages keep fill out of its rows, so each clock-spine buffer stands in a well of its own. A spine buffer must abut a well tie, or the channel's rows must be filled. Well ties placed against the spine buffers of a copy of the final database, outside the flow, passed the LVS check (`runs/top_route.rst`).
-  - Flat timing misses setup at SS by 47.1 ps on input ports (50 endpoints, `s_vis_tdata` and `m_sg_tready` into the top's registers), and its skew at SS is 94.3 ps. The tree step balanced the top's registers to the tiles on placement estimates, which put the top's own tree about 90 ps later than it came out after routing, and so it gave the spine two delay buffers that it did not need. Port budgets count from the mean clock arrival of all registers, which the tiles' registers dominate in flat timing.
-  - Sign-off of the top alone, with the tiles as timing views, misses the worst of those paths (`s_vis_tdata[0]` into `u_vis_in.header_error`) by 7.8 ps at SS.
-  - The next round should place each spine buffer against a well tie, and take the spine's delay buffers from a balance read after routing or leave them out.
+- Release 1.1 is not made. The build of this commit's flow (run top_route_14, `runs/top_route.rst`) signs off at both levels with `--release`, and every own check passes on it but flat timing:
+  - Flat timing at SS misses setup by 4.2 ps at one endpoint (`scan_in[5]` into `u_tile2/g_lane[0].u_lane.nterm_current[5]`, functional mode; hold passes at SS and FF in both modes, skew 66.5 ps at SS, tile insertion 235.5 ps). The tile's scan-input buffer in the strip below row 1 drives about 70 um of plain wire (31 fF) up the channel between `u_tile1` and `u_tile2`, and the tile's own input buffer then takes 144.9 ps on that slow edge. The top alone, timed through the tile's view, held that pin at +57.9 ps in top_route_12, so the view does not show the cost (reasoning from the two figures, not measured further). A stronger buffer in the strip, or a scan buffer nearer the pin, is the next step; not tried.
+  - Earlier runs of this round and what each fixed are in `runs/top_route.rst` (top_route_12 to top_route_14): the spine's well ties (LVS wells), no delay buffers on the spine (flat skew 94.3 to 66.5 ps, flat input ports from -47.1 ps to passing), and the 10 ps FF shift hold session limited to the scan hops (setup at SS in sign-off from -6.4 to +8.3 ps).
 - The channel between the tile rows is 10.78 um wide in release 1.0, against the specification's 10 um. This commit's floorplan corrects it (8.088 um, `make check-channels`), but no release carries it yet.
-- In release 1.0 part of `post` lies in the channel between the tile rows, so two neighbouring scan flops of `post` are clocked 64 ps apart at FF, and their hop holds +8.4 ps only through the ECO's 10 ps shift margin. In top_route_11 `post` lies by the screen and accumulator SRAMs (x 133 to 241 um, y 28 to 103 um), and the last tile's exit into `post` holds +43.4 ps at FF in flat timing (+10.3 ps in release 1.0).
-- The return bus's second stage (`ret_post`) still stands beside the first in the west column (x 35.5 to 39.1 um), not along the bus. No placement of it along the bus was tried in this round; top_route_4's attempt had ended chain 19 far from its port (doc/plan.rst, section Return bus).
+- In release 1.0 part of `post` lies in the channel between the tile rows, so two neighbouring scan flops of `post` are clocked 64 ps apart at FF, and their hop holds +8.4 ps only through the ECO's 10 ps shift margin. In top_route_14 (placed as top_route_11) `post` lies by the screen and accumulator SRAMs (x 133 to 241 um, y 28 to 103 um), and the last tile's exit into `post` holds +44.9 ps at FF in flat timing (+10.3 ps in release 1.0).
+- The return bus's second stage (`ret_post`) still stands beside the first in the west column (x 35.5 to 39.1 um), not along the bus. Two placements along the bus were tried and withdrawn: top_route_4 ended chain 19 far from its port, and top_route_13 (fixed at the input of `post` on the closed channels) left the east tiles' scan output chain on M2, 12.5 ps short at SS after global routing (doc/plan.rst, section Return bus).
 - `signoff/pending` is empty; nothing is waived.
 - Three mutant survivors at the top change no port in any cycle (`runs/mutant_base.rst`).
 - The SRAM models are typical only, so every figure through a macro is an estimate.
