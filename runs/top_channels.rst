@@ -153,3 +153,15 @@ Not checked here: the placements up to top_place_10 and top_route_10 used the
 tile's post-tree views, so their figures are not the release's. top_place_11
 and top_place_12 ran on the final tile views in the release build folder and
 were stopped at global routing.
+
+Later runs on the closed channels (``runs/top_route.rst``): in top_route_12
+to top_route_14 the layer assignment above did not hold. The guides of
+``u_tile4``'s scan output chain lay partly on M2 and M3 again (top_route_12:
+62 um of M2 on one segment), because at the start of global routing those
+nets no longer ranked among the 2% most critical on placement estimates.
+With the spine's delay buffers gone the tiles clock earlier, and the chain
+kept its setup at SS in the top alone (``scan_out[12]`` +17.0 ps at worst in
+top_route_12). top_route_13 shows what it costs when the clock offset is
+smaller: -12.5 ps on ``scan_out[8]``. The spine channel in top_route_14
+holds 10 spine buffers, each against its own well tie, and 98 well ties in
+all.
