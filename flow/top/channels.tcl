@@ -161,16 +161,11 @@ proc block_channels {} {
 # stand. Each one gets a buffer of its own, and the wire between them is a
 # plain wire that no repair touches. The buffers of the two end columns stand
 # in the west column and the U-turn column beside the pin, about 30 um away
-# along the channel. The global router laid the wire of an end tile through
-# the strip below row 1 too, and the tile's weak scan output driver then
-# missed setup by 52 ps at SS. The others stand in the strip right below
-# row 1, at the foot of the channel between the tiles that is nearest to the
-# pin, since the global router takes no wire over a tile, not even on M7: it
-# climbs that channel on M3 (about 70 um) and runs along the spine channel
-# to the pin (about 35 um). In top_route_14 these buffers stood right below
-# their pins, so each wire ran about 32 um along the strip as well; the
-# wire of u_tile2's scan_in[1] came to 31 fF and 72 ps, and flat timing
-# missed setup at SS by 4.2 ps there. Repair may resize the buffer in
+# along the channel. The others stand in the strip right below row 1, where
+# the router reaches them through the channels between the tiles, about
+# 100 um of M2 to M4. The global router laid the wire of an end tile that way
+# too, and the tile's weak scan output driver then missed setup by 52 ps at
+# SS. Repair may resize the buffer in
 # place, so each one keeps 2 um of its row. Left to the repair steps, the
 # far tiles' scan outputs were repeated through cells that legalization had
 # moved out of the channel, and missed their budget by 190 ps at SS.
@@ -180,10 +175,6 @@ proc escape_scan_pins {} {
   set strip_y [expr {[[[$block findInst u_tile0] getBBox] yMin] - 3000}]
   set west [[[$block findInst u_tile0] getBBox] xMin]
   set east [[[$block findInst u_tile3] getBBox] xMax]
-  set feet {}
-  foreach box [lrange [channel_boxes] 0 5] {
-    lappend feet [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-  }
   set count 0
   foreach index {0 1 2 3 4 5 6 7} {
     set tile [$block findInst u_tile$index]
@@ -212,11 +203,7 @@ proc escape_scan_pins {} {
       } elseif {[$tile_box xMax] == $east} {
         $buffer setLocation [expr {$east + 2500}] $y
       } else {
-        set foot [lindex $feet 0]
-        foreach candidate $feet {
-          if {abs($candidate - $x) < abs($foot - $x)} { set foot $candidate }
-        }
-        $buffer setLocation $foot $strip_y
+        $buffer setLocation $x $strip_y
       }
       fix_on_row $buffer 2000
       incr count
