@@ -114,6 +114,11 @@ idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_I
 # found no net, so the top no longer runs them.
 idg_top_ECO := SETUP_MARGIN=5 HOLD_MARGIN=3 SWAP_SETUP_MARGIN=2 SWAP_HOLD_MARGIN=1 ECO_SLEW_MARGIN=10
 idg_top_ECO_SCAN_HOLD_MARGIN := 10
+# The tiles' scan buffers drive plain wires of up to about 140 um (31 fF) that
+# climb the channels between the tiles on M3; flat timing at SS missed a scan
+# input of u_tile2 by 4.2 ps behind a BUFx4 (top_route_14). Each one weaker
+# than a BUFx12f is resized to it before the second route.
+idg_top_ECO_SCAN_BUFFER := BUFx12f_ASAP7_75t_L
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
