@@ -12,10 +12,13 @@ specified in *Vouvray-IDG interface*, and the floorplan, clocking and budgets
 in *Vouvray-IDG plan*.
 
 Both levels are signed off (SIGNOFF PASS, also with ``--release``). The
-figures below come from the release run, tile_route_5 and top_route_9, built
-by ``make signoff`` from an empty build folder at commit 31520a2 (release 1.0
-is commit 09a247f, with the same design and flow files), and from the checks
-made on those databases. Each one names its source.
+figures below come from the release run of 1.1, top_route_16 on the tile of
+tile_route_5, built by ``make signoff`` in a clean clone whose build folder
+began empty, at commit 5c33105 (runs/release.rst, Release 1.1), and from the
+checks made on those databases. Each one names its source. Release 1.0
+(commit 09a247f) has the same outline, south edge and pin order; it differs
+in the west edge's offsets and in the channel between the tile rows (see
+`Placement and abutment`_).
 
 Outline and pins
 ================
@@ -34,7 +37,7 @@ and the abstracts.
    * - ``idg_top``
      - 327.402
      - 250.830
-     - top_route_9
+     - top_route_16
    * - ``idg_tile``
      - 66.888
      - 66.984
@@ -44,7 +47,7 @@ Every signal pin of ``idg_top`` is a 0.4 um deep shape at the die edge. The
 north and east edges carry no pins. Offsets run from the west end of the
 south edge and from the south end of the west edge.
 
-.. list-table:: Pins of idg_top (top_route_9, pin order of the hand-off)
+.. list-table:: Pins of idg_top (top_route_16, pin order of the hand-off)
    :header-rows: 1
    :widths: 10 8 8 22 52
 
@@ -71,19 +74,19 @@ south edge and from the south end of the west edge.
      - ``m_sg`` in the same order
    * - west
      - M4
+     - 41
+     - 87.180 to 102.540
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - west
+     - M4
      - 106
-     - 107.676 to 168.156
+     - 110.556 to 171.036
      - AXI4-Lite slave
    * - west
      - M4
      - 4
-     - 173.052 to 176.028
+     - 174.588 to 177.612
      - ``rst_n``, ``axil_rst_n``, ``axil_phase``, ``clk``
-   * - west
-     - M4
-     - 41
-     - 185.436 to 208.476
-     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
 
 Within a stream the pins stand 0.48 um apart. The data mover neighbour must
 place its pins in the same order and at the same offsets, so that every
@@ -107,19 +110,18 @@ Placement and abutment
   the block on any layer, including the strips between that box and the
   outline.
 - The block needs no halo of its own, because every pin lies at the die edge.
-  The channels between the tiles (2 um in a row, 10.78 um between the rows
-  and the 10 um U-turn column) are inside the outline.
-- In release 1.0 the channel between the tile rows is 10.78 um wide, above
-  the 10 um that the specification allows between abutting tiles, and it
-  holds standard cells of the top besides the clock spine (flops, a clock
-  gate and buffers of ``post`` and the return bus).
+  The channels between the tiles (2.232 um in a row, 8.088 um between the
+  rows, and the 10.818 um U-turn column) are inside the outline, and no
+  standard cell stands in them but the clock spine's buffers and their well
+  ties (top_route_16, ``make check-channels``).
 - The pin order above holds for the block placed in R0.
-- The next release keeps the outline, the south edge and the pin order, but
-  moves the west edge's scan ports down beside the strip below the first
-  tile row (offsets 87.180 to 102.540 um), the AXI4-Lite port to 110.556 to
-  171.036 um and the resets, phase and clock to 174.588 to 177.612 um. Its
-  channels between the tiles are 2.232 um in a row and 8.088 um between the
-  rows, with no standard cell in them but the clock spine's buffers.
+- Release 1.0 had the west edge's scan ports at 185.436 to 208.476 um, the
+  AXI4-Lite port at 107.676 to 168.156 um and the resets, phase and clock at
+  173.052 to 176.028 um. Its channel between the tile rows was 10.78 um
+  wide, above the 10 um that the specification allows between abutting
+  tiles, and held standard cells of the top besides the clock spine (flops,
+  a clock gate and buffers of ``post`` and the return bus). Release 1.1
+  keeps the outline, the south edge and the pin order.
 
 Power
 =====
@@ -149,8 +151,8 @@ allows 2.5% at the top level and 0.5% inside each tile.
      - Run
    * - ``idg_top``
      - 2.5%
-     - 1.54% (10.8 mV)
-     - top_route_9, signoff ir
+     - 1.61% (11.29 mV)
+     - top_route_16, signoff ir
    * - ``idg_tile``
      - 0.5%
      - 0.44% (3.09 mV)
@@ -162,7 +164,7 @@ therefore outside the block's figure, and the chip must keep the straps at
 the supply. The block's figures do not set a bump pitch: sign-off was not
 run with bump pads as sources, so the chip's share of drop from its bumps to
 the straps must come from the chip's own analysis, within the 3% rail budget
-less the block's 1.54%.
+less the block's 1.61%.
 
 Clock
 =====
@@ -185,18 +187,18 @@ while the host uses the AXI4-Lite port or applies ``axil_rst_n``.
      - FF
      - Source
    * - ``clk`` to the block's clock sinks, view's clock-tree path
-     - 256.8 to 505.3 ps
-     - 168.9 to 333.0 ps
-     - top_route_9 views
+     - 236.0 to 485.2 ps
+     - 145.8 to 297.3 ps
+     - top_route_16 views
    * - tile insertion, from the first clock cell inside a tile to its
        latest register
-     - 235.3 to 235.5 ps
-     - 139.8 to 140.0 ps
-     - top_route_9, flat timing
+     - 235.4 to 235.5 ps
+     - 139.9 ps
+     - top_route_16, flat timing
    * - skew across the tiles and the top
-     - 62.2 ps
-     - 56.5 ps
-     - top_route_9, flat timing
+     - 66.4 ps
+     - 45.8 ps
+     - top_route_16, flat timing
 
 The clock sinks of the view include the tile clock pins, with each tile's
 own tree behind them, and the SRAM clock pins. The specification allows
@@ -322,7 +324,7 @@ Scan is full, with 20 chains at the top. Chain ``2t+c`` is chain ``c`` of
 shifts on ``clk`` with ``scan_en`` high, so there are no lockup latches, and
 every chain is non-inverting.
 
-.. list-table:: Chain lengths (check-scan on tile_route_5 and top_route_9)
+.. list-table:: Chain lengths (check-scan on tile_route_5 and top_route_16)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -400,9 +402,12 @@ clock to output of every stream, AXI4-Lite and scan output and the setup and
 hold of every stream and AXI4-Lite input. In the tile it compares every
 chain pin and ``scan_out``. The tolerance and its reason are given in
 *Vouvray-IDG plan*, section Hand-off views. The check also reports what a
-user of the views cannot see, and on tile_route_5 and top_route_9 it found
+user of the views cannot see, and on tile_route_5 and top_route_16 it found
 the following.
 
+- The tile's view gives its inputs scalar setup and hold constraints, so a
+  slow edge at a tile pin costs more inside the tile than the top sees
+  through the view. Flat timing judges the wires between the tiles.
 - The Liberty views carry no OCV. The user's derates reach the clock to
   output, but not the setup and hold values, which leave out up to the
   figures below. Hops between tiles are covered by flat timing.
@@ -427,18 +432,18 @@ the following.
    * - OCV on setup, at most
      - 27.6
      - 17.5
-     - 43.2
-     - 26.9
+     - 42.7
+     - 25.9
    * - OCV on hold, at most
      - 19.3
      - 10.5
-     - 38.8
-     - 22.9
+     - 36.9
+     - 20.8
    * - clock to output above the early arrival, at most
      - 21.4
      - 10.8
-     - 177.5
-     - 145.4
+     - 112.8
+     - 59.1
 
 Every compared figure of the views lay within the 2 ps tolerance of its
 routed database: 1,222 at each corner of the tile and 1,494 at each corner

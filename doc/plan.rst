@@ -276,9 +276,14 @@ Channels
   tree and ECO step out of the channels. The spine channel holds the clock
   spine's buffers, each fixed there by the clock tree step against a well
   tie of its own, and the well ties of its rows. The reset, scan-enable, tile-ID and scan wires of the tiles cross
-  it as wires. Each scan pin of a tile has a buffer of its own in the strip
-  right below row 1, and the wire from that buffer to the pin is left out of
-  every repair, because a repeater on it would have to stand in the channel.
+  it as wires. Each scan pin of a tile has a buffer of its own outside the
+  channels: in the west column and the U-turn column for the end tiles, in
+  the strip right below row 1 for the others. The wire from that buffer to
+  the pin is left out of every repair, because a repeater on it would have
+  to stand in the channel. The global router lays no wire over a tile, so
+  these wires climb the channels between the tiles on M3, up to about
+  140 um; the ECO resizes each buffer weaker than a BUFx12f to one before
+  the second route (top_route_16).
 - The U-turn column at the east end is 10.818 um wide from the tiles to the
   die edge. The U-turn wire from ``u_tile3`` to ``u_tile4`` is ``158 - 2y``
   um long for a chain pin ``y`` um above the tile's own south edge, plus the

@@ -374,6 +374,24 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 0
      - 82,122 (die)
+   * - top_route_15
+     - top
+     - GDS, sign-off (withdrawn)
+     - -8.1
+     - -8.1
+     - +1.4
+     - 0
+     - 0
+     - 82,122 (die)
+   * - top_route_16
+     - top
+     - GDS, sign-off, release 1.1
+     - +6.5
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 
@@ -388,11 +406,12 @@ Records:
 - ``top_route.rst``: the routed top, its router markers on the rotated row,
   the shifted M6 grid that removed them, both runs' sign-off and flat
   timing figures, and the ECOs and sign-off of the top with closed channels
-  (top_route_10 to top_route_14).
+  (top_route_10 to top_route_16, the last the release run of 1.1).
 - ``top_channels.rst``: the channels between the tiles closed to cells, from
   top_place_4 to top_place_12.
-- ``release.rst``: the release run, tile_route_5 and top_route_9, with both
-  levels' verdicts and the own checks.
+- ``release.rst``: the release runs, tile_route_5 and top_route_9 (1.0) and
+  top_route_16 on the same tile (1.1), with both levels' verdicts and the
+  own checks.
 - ``signoff.csv``: the figures that sign-off compares on its next run.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 

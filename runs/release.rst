@@ -1,3 +1,123 @@
+Release 1.1
+===========
+
+Release 1.1 corrects the channels of release 1.0: the channel between the
+tile rows is 8.088 um (10.78 um in 1.0, against the specification's 10 um),
+and no cell but the clock spine's buffers stands in a channel. The tile is
+that of release 1.0, byte for byte (runs/top_route.rst, top_route_16).
+
+Build
+-----
+
+The clone of top_route_14, whose build folder began empty: the tile was
+built there at commit 2c6b2e6 and the top from synthesis at 1775b89, both
+with the inputs of the release commit up to the top's detailed route. The
+clone was then brought to commit 5c33105, and ``make THREADS=8
+SIGNOFF_JOBS=12 signoff`` rebuilt the top from its ECO on (content stamps
+found every earlier stage current), signed off both levels and ran every own
+check. It ended with exit status 0. The top's run is top_route_16; the tile
+is tile_route_5's design, built again.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - idg_tile
+     - idg_top
+   * - ``make signoff`` (clone at 5c33105)
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run --release`` (checkout at 5c33105, same build)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run --record`` (same)
+     - SIGNOFF PASS, 27 checks; wrote ``signoff.csv``
+     - SIGNOFF PASS, 29 checks; wrote ``signoff.csv``
+
+In the clone ``lock`` was not applicable; the ``--release`` runs compared
+the lock and passed it. ``signoff/pending`` is empty.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - idg_tile
+     - top_route_16
+   * - setup, func, SS / TT / FF (ps)
+     - +4.5 / +76.0 / +104.5
+     - +6.5 / +144.6 / +208.5
+   * - setup, shift, SS (ps)
+     - +3,106.1
+     - +298.5
+   * - hold, func and shift, SS / TT / FF (ps)
+     - +17.8 / +11.4 / +2.9
+     - +14.1 / +11.5 / +3.8
+   * - TNS
+     - 0
+     - 0
+   * - clock skew, latency at SS, clock slew at TT (ps)
+     - 38.8, 212.8, 20.4
+     - 60.3, 475.3, 32.0
+   * - static IR drop
+     - 0.44% (3.09 mV)
+     - 1.61% (11.29 mV)
+   * - power
+     - 16.09 mW
+     - 197.3 mW (193.2 mW in tiles and SRAMs)
+   * - placed cells, utilization
+     - 19,997, 69.6%
+     - 24,900, 65.7%
+   * - router markers, DRC, LVS
+     - 0, PASS, PASS
+     - 0, PASS (0 markers), PASS 7 of 7
+
+Own checks
+----------
+
+All from the same ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func SS
+     - PASS: setup +6.5 ps, hold +14.1 ps, skew 66.4 ps, tile insertion
+       235.4 to 235.5 ps
+   * - flat timing, func FF
+     - PASS: hold +1.5 ps, skew 45.8 ps, insertion 139.9 ps
+   * - flat timing, shift SS and FF
+     - PASS: setup +305.0 ps (SS), hold +14.1 ps (SS) and +1.9 ps (FF)
+   * - chain hops, hold at FF
+     - feeder +44.9, tile to tile +82.2, U-turn +137.6, return +61.5 and
+       +82.6, last tile into ``post`` +44.9, return bus +8.6 ps
+   * - check-channels
+     - PASS: 2.232 um in each row (six channels), 8.088 um between the rows,
+       U-turn column 10.818 um; 0 cells in channels beyond the 10 spine
+       buffers; 98 well ties, 0 fill, 0 decap listed apart
+   * - check-floorplan
+     - PASS: tile starting utilization 57.91%; 393 stream pins west to east
+       as ``s_vis``, ``s_scr``, ``m_sg``; pin sides at both levels
+   * - check-slvt
+     - PASS: tile 7.4% (1,480 of 19,997), top 5.1% (1,261 of 24,900)
+   * - check-chain-pins
+     - PASS: 1,218 partner pairs within one track, 3,248 tile pins on top
+       tracks
+   * - check-scan-tile, check-scan-top
+     - PASS: 2 and 20 chains shifted, non-inverting, no chain ending on a
+       synchronizer's first stage
+   * - check-reset-x
+     - PASS: 7 checks at the tile and 14 at the top
+   * - check-faults
+     - PASS: each check, the channel check included, failed on its broken
+       input
+   * - handoff-files, handoff-faults
+     - PASS: pin order at both levels; views within 2 ps at SS and FF
+       (1,222 and 1,494 figures); both checks failed on broken inputs
+
 Release 1.0
 ===========
 

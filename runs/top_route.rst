@@ -834,6 +834,176 @@ tile, and the views check compares the views at slews that the check
 chooses, not at this one. Not fixed in this round; a stronger buffer in the
 strip, or a scan buffer nearer the pin, would address it.
 
+top_route_15
+------------
+
+Commit 4865120, in a clean clone with an empty build folder, at THREADS=8:
+the tile was built there at commit 8ce56d4, whose tile inputs are those of
+4865120 (its LEF, Liberty views, netlist and DEF byte for byte those of
+release 1.0, GDS digest ``e2090526``), and the top from synthesis, by
+``make signoff``. The floorplan put the scan buffers of the four middle
+tiles at the foot of the channel between the tiles nearest to each pin, in
+place of right below the pin, and made every tile scan buffer a BUFx12f.
+
+Why: in top_route_14 the wire from the buffer of ``u_tile2``'s
+``scan_in[1]`` ran 32 um east along the strip on M4, 70 um up the channel
+between ``u_tile2`` and ``u_tile3`` on M3 and 32 um west along the spine
+channel on M4 (read from the DEF), 31 fF in all, and took 72 ps at SS with a
+slew of 222.8 ps at the tile's input hold buffer. A global routing of
+top_route_14's tree with a test net from the strip to the spine channel at
+the same x took the channel too, not M7 over the tile, though M7 is free
+there but for the supply straps: the global router laid no guide inside a
+tile on any layer. In the flat SS session on top_route_14's wires, that
+buffer resized from a BUFx4 to a BUFx12f (SL) gained 21.7 ps.
+
+Results:
+
+- Flat timing at SS passed: func setup +2.4 ps (worst now
+  ``s_vis_tdata[2]`` into ``u_vis_in.header_error``), shift +314.0 ps. The
+  tiles' scan inputs no longer led.
+- ``signoff run`` on the tile: SIGNOFF PASS, 27 checks.
+- ``signoff run`` on the top: SIGNOFF FAIL, slack only: setup at SS
+  -8.1 ps on ``s_vis_tdata[2]`` into ``u_vis_in.header_error``; hold
+  +1.4 ps. The input's stem carried five hold buffers (88.6 ps at SS), two
+  from the tree, two from global routing and one from the ECO's FF hold
+  sessions.
+  The ECO's SS session took the path from -17.5 ps to +5.1 ps, the second
+  route left it at -15.4 ps, and the last Vt swaps at -0.9 ps in the flow's
+  own view.
+- Flat timing at FF failed on hold: -4.8 ps at 71 endpoints in func and
+  -4.2 ps at 62 in shift, the stream inputs into the SRAM write data
+  (``s_scr_tdata[110]`` into ``u_scr_q1``, ``s_vis_tdata[27]`` into
+  ``u_vis0``). The ports are budgeted from the register nearest the mean
+  clock arrival; across the flat design that is a tile register (260.5 ps
+  at FF, 497.3 ps at SS), while the top alone takes one of ``post``
+  (506.9 ps at SS), so input paths lose hold and gain setup in flat timing.
+  top_route_14 had held these at +1.6 ps.
+
+Both misses are input paths that held only a few picoseconds in
+top_route_14 too (+8.3 ps and +1.6 ps), and the new placement moved them.
+The floorplan change was reverted (36d50f5), and the scan buffers are now
+resized in the ECO on top_route_14's routed database instead
+(``flow/top/eco_scan_buffers.tcl``, top_route_16).
+
+A copy of the same commit built at THREADS=4 gave the same figures at
+global routing (33,316 cells, setup +6.0 ps, hold -161.4 ps before repair)
+and the same flat timing.
+
+top_route_16 (release 1.1)
+--------------------------
+
+Commit 5c33105, THREADS=8, in the clean clone of top_route_14: its build
+folder began empty, the tile was built there at 2c6b2e6 and the top from
+synthesis at 1775b89, whose inputs up to the detailed route are those of
+5c33105 (the floorplan change of top_route_15 is reverted). The clone was
+brought to 5c33105 and ``make THREADS=8 SIGNOFF_JOBS=12 signoff`` rebuilt
+what changed: the top from its ECO on (the copy of the routed database, the
+ECO's sessions, the new scan buffer step, the second route, the Vt swaps,
+fill, GDS and views), then sign-off of both levels and every own check.
+
+The ECO's sessions before the new step, in the flow's own view: SS setup
++8.0 ps before and after, FF func hold -0.4 to +3.0 ps, FF shift -16.5 to
++3.3 ps, the scan hops +3.7 to +10.0 ps. The step
+(``flow/top/eco_scan_buffers.tcl``) resized 28 of the 32 tile scan buffers
+to BUFx12f in their own Vt flavour (the four of ``u_tile3`` and
+``u_tile4``'s scan inputs were BUFx12f already), legalized them with every
+other cell locked (3.0 um at most) and left their 56 nets to the second
+route. After it, the last Vt swaps held SS setup at +6.5 ps, FF hold +3.8 ps
+in func and +3.5 ps in shift, in the flow's own view.
+
+``make signoff``: SIGNOFF PASS for ``idg_tile`` (27 checks) and for
+``idg_top`` (29 checks; ``lock`` not applicable in the clone). From the
+project's checkout at 5c33105 on the same build folder, ``signoff run
+--release`` gave SIGNOFF PASS for both levels (tile 28 checks, top 30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_route_14
+     - top_route_16
+   * - setup, func, SS / TT / FF (ps)
+     - +8.3 / +143.5 / +203.1, TNS 0
+     - +6.5 / +144.6 / +208.5, TNS 0
+   * - setup, shift, SS (ps)
+     - +298.3
+     - +298.5
+   * - hold, both modes, SS / TT / FF (ps)
+     - +13.4 / +11.0 / +3.8
+     - +14.1 / +11.5 / +3.8
+   * - clock skew, latency at SS, clock slew (ps)
+     - 60.4, 475.1, 31.9
+     - 60.3, 475.3, 32.0
+   * - port skew (ps)
+     - 31.4
+     - 31.2
+   * - static IR drop
+     - 1.61% (11.29 mV)
+     - 1.61% (11.29 mV)
+   * - power
+     - 197.3 mW
+     - 197.3 mW
+   * - placed cells, utilization
+     - 24,900, 65.6%
+     - 24,900, 65.7%
+   * - router markers, DRC, LVS
+     - 0, PASS, PASS
+     - 0, PASS (0 markers on 172 of 858 windows), PASS 7 of 7
+
+The worst setup at SS is now ``u_post.high_im1[1]`` to ``u_post.r_im2[6]``;
+``s_vis_tdata[2]`` to ``u_vis_in.header_error`` leads at TT.
+
+Flat timing (``make flat-timing``), every run PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - top_route_14
+     - top_route_16
+   * - func SS
+     - setup -4.2 ps (FAIL), hold +13.4 ps, skew 66.5 ps
+     - setup +6.5 ps, hold +14.1 ps, skew 66.4 ps
+   * - func FF
+     - hold +1.6 ps, skew 46.1 ps
+     - hold +1.5 ps, skew 45.8 ps
+   * - shift SS, shift FF
+     - setup +305.3 ps, hold +1.7 ps
+     - setup +305.0 ps, hold +1.9 ps
+   * - tile insertion, SS / FF (ps)
+     - 235.4 to 235.5 / 139.9
+     - 235.4 to 235.5 / 139.9
+   * - chain hops, hold at FF (ps)
+     - feeder +45.3, tile to tile +82.1, U-turn +138.0, return +61.5 and
+       +82.6, into ``post`` +44.9, bus +8.5
+     - feeder +44.9, tile to tile +82.2, U-turn +137.6, return +61.5 and
+       +82.6, into ``post`` +44.9, bus +8.6
+
+In a session on the flat SPEF of this run, ``scan_in[5]`` into ``u_tile2``
+(the failing path of top_route_14) holds +100.0 ps at SS. The second route
+laid its plain wire again, 31 um on M2 along the tile's south edge, 67 um on
+M3 up the channel and 32 um on M4 to the pin, 9.9 fF in place of 31.0 fF,
+and the BUFx12f drives it with 17.9 ps of wire delay in place of 72.0 ps.
+The tiles' scan pins now hold at least +28.0 ps at SS (``u_tile3``'s
+``scan_out[1]``, +35.1 ps in top_route_14). The flat FF hold of +1.5 ps is
+the stream inputs into the SRAM write data, as in top_route_14 and
+top_route_15 (README, open list).
+
+Own checks from the same ``make signoff``, all PASS: check-floorplan (tile
+utilization 57.91%, 393 stream pins in order), check-slvt (tile 7.4%, top
+5.1%, 1,261 of 24,900), check-chain-pins (3,248 pins on track, 1,218
+pairs), check-channels (2.232 um six times, 8.088 um between the rows,
+U-turn column 10.818 um; no cell in a channel but the 10 spine buffers, and
+98 well ties, 0 fill, 0 decap), check-scan-tile and check-scan-top (2 and
+20 chains), check-reset-x, check-faults, handoff-files and handoff-faults
+(release.rst, Release 1.1).
+
+The tile is that of release 1.0: LEF, Liberty views, netlist and DEF byte
+for byte the same (``26f44c43``, ``ec9dc4df``, ``d94480e0``, ``2009f0b1``,
+``b0c0484c``, ``f3bf50ac``), GDS digest ``e2090526`` with the dates zeroed.
+
+Picture of the routed top: ``idg_top.png``.
+
 The tile under top_route_11
 ---------------------------
 
