@@ -53,6 +53,18 @@ CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
+# SPARE CELLS
+# The mix of one spare group, in placing order (doc/plan.rst, section Spare
+# cells): inverters and buffers in two drives, the two-input gates, the
+# and-or-invert and or-and-invert gates, XOR and XNOR, AO22 as the 2:1 mux
+# (the kit has no mux cell), two scan flops like the design's own and a tie
+# cell of each kind, all in low Vt; and the tie cell that holds every spare
+# input. Each level gives the places.
+SPARE_CELLS := $(foreach cell,inv_a:INVx2 inv_b:INVx4 buf_a:BUFx2 buf_b:BUFx4 nand2:NAND2x1 \
+  nor2:NOR2x1 and2:AND2x2 or2:OR2x2 aoi21:AOI21x1 oai21:OAI21x1 aoi22:AOI22x1 oai22:OAI22x1 \
+  xor2:XOR2x1 xnor2:XNOR2x1 mux2:AO22x1 flop_a:SDFHx1 flop_b:SDFHx1 tiehi:TIEHIx1 tielo:TIELOx1,$(cell)_ASAP7_75t_L)
+SPARE_SETTINGS := SPARE_CELLS="$(SPARE_CELLS)" SPARE_HOLD=TIELOx1_ASAP7_75t_L SPARE_ROWS=4
+
 PLATFORM_SETTINGS := $(VT_FLAVOURS) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) $(CELL_LEFS) $(DONT_USE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_ROW_HALO)
 
 # LEVELS
@@ -223,6 +235,48 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# METAL-ONLY ECO
+# make LEVEL-metal-eco METAL_PATCH=FILE maps a patch (a Tcl file of
+# flow/eco_metal.tcl's commands) onto the spare cells of the level's final
+# database in a folder of its own, METAL_DIR/LEVEL, whose start.odb is a copy
+# of that database. The touched nets are routed again; the fill and every
+# cell stay. Then the ECO's parasitics, GDS and views, and sign-off's
+# frozen, equiv, routing, drc, lvs and slack checks with the level's metal
+# variant (signoff/LEVEL.metal.toml), whose start is start.odb. The top's
+# ECO reads the tile's views and GDS from the build folder.
+METAL_DIR ?= $(BUILD)/metal
+METAL_CHECKS ?= frozen,equiv,routing,drc,lvs,slack
+
+define run_in
+@mkdir -p $(1)/logs $(1)/reports
+@echo "[$(notdir $(1))] $(2)"
+@if ! env LEVEL=$(notdir $(1)) LEVEL_DIR=$(1) $(3) $(4) > $(1)/logs/$(2).log 2>&1; then \
+  tail -n 30 $(1)/logs/$(2).log; echo "[$(notdir $(1))] $(2) failed, see $(1)/logs/$(2).log"; exit 1; \
+fi
+endef
+
+define metal_rules
+.PHONY: $(1)-metal-eco $(1)-metal-signoff
+$(1)-metal-eco:
+	@test -n "$(METAL_PATCH)" || { echo "give METAL_PATCH=FILE"; exit 1; }
+	@test -f $(BUILD)/$(1)/6_final.odb || { echo "no final database of $(1)"; exit 1; }
+	rm -rf $(METAL_DIR)/$(1)
+	mkdir -p $(METAL_DIR)/$(1)
+	cp $(BUILD)/$(1)/6_final.odb $(METAL_DIR)/$(1)/start.odb
+	cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/3_1_place_gp.odb $(METAL_DIR)/$(1)/
+	$$(call run_in,$(METAL_DIR)/$(1),eco_metal,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) FILL_CELLS="$(FILL_CELLS)" ECO_PATCH=$(METAL_PATCH),$(OPENROAD) -exit -no_init flow/eco_metal.tcl)
+	$$(call run_in,$(METAL_DIR)/$(1),extract,EXTRACT_DB=$(METAL_DIR)/$(1)/6_final.odb EXTRACT_SPEF=$(METAL_DIR)/$(1)/6_final.spef,$(OPENROAD) -exit -no_init flow/extract.tcl)
+	$$(call run_in,$(METAL_DIR)/$(1),gds,GDS_ALLOW_EMPTY='$$($(1)_GDS_EMPTY)',$(KLAYOUT_PYTHON) flow/gds.py --template $(KLAYOUT_TECH) --def $(METAL_DIR)/$(1)/6_final.def --name $(1) --lefs "$(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEF_FILES)" --gds "$(CELL_GDS) $$($(1)_GDS_FILES)" --out $(METAL_DIR)/$(1)/6_final.gds)
+	$$(call run_in,$(METAL_DIR)/$(1),views_ss,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=6_final.odb VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_SPEF=$(METAL_DIR)/$(1)/6_final.spef VIEW_CORNER=ss,$(OPENROAD) -exit -no_init flow/views.tcl)
+	$$(call run_in,$(METAL_DIR)/$(1),views_tt,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=6_final.odb VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_SPEF=$(METAL_DIR)/$(1)/6_final.spef VIEW_CORNER=tt,$(OPENROAD) -exit -no_init flow/views.tcl)
+	$$(call run_in,$(METAL_DIR)/$(1),views_ff,$$($(1)_LAYOUT_ENV) VIEW_SOURCE=6_final.odb VIEW_SDC=$$($(1)_VIEW_SDC) $$($(1)_VIEW) VIEW_SPEF=$(METAL_DIR)/$(1)/6_final.spef VIEW_CORNER=ff,$(OPENROAD) -exit -no_init flow/views.tcl)
+
+$(1)-metal-signoff:
+	$(SIGNOFF) run signoff/$(1).metal.toml -D dir=$(METAL_DIR)/$(1) --only $(METAL_CHECKS) -j $(SIGNOFF_JOBS) --out $(METAL_DIR)/$(1)/signoff
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call metal_rules,$(level))))
+
 # TARGETS
 .PHONY: all rebuild ci-tile clean FORCE
 FORCE:
@@ -244,7 +298,7 @@ ci-tile: idg_tile-check
 signoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	$(MAKE) signoff-run
 
-OWN_CHECKS ?= flat-timing check-floorplan check-slvt check-chain-pins check-channels check-scan-tile check-scan-top check-reset-x check-faults handoff-files handoff-faults
+OWN_CHECKS ?= flat-timing check-floorplan check-slvt check-chain-pins check-channels check-spares check-scan-tile check-scan-top check-reset-x check-faults handoff-files handoff-faults
 
 signoff-run:
 	@status=0; \
@@ -302,8 +356,8 @@ CHECK_TOP_DB ?= $(BUILD)/idg_top/6_final.odb
 CHECK_TOOLS := OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR)
 CHECK_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 1
 
-.PHONY: check-own check-floorplan check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-channels check-faults
-check-own: check-floorplan check-reset-x check-slvt check-chain-pins check-channels check-scan
+.PHONY: check-own check-floorplan check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-channels check-spares check-faults
+check-own: check-floorplan check-reset-x check-slvt check-chain-pins check-channels check-spares check-scan
 
 # Starting utilization, pin sides and the south-edge order, and the placed
 # gates in each mode, on the placed databases of the same build.
@@ -346,6 +400,26 @@ check-channels:
 	CHECK_DB=$(CHECK_TOP_DB) $(CHANNEL_SETTINGS) $(if $(CHANNEL_SPINE_MIN),CHANNEL_SPINE_MIN=$(CHANNEL_SPINE_MIN)) \
 	  $(CHECK_OPENROAD) scripts/check_channels.tcl
 
+# SPARES
+# The spare groups of each level on its final database, against the
+# database in which the global placement stage inserted them and the plan's
+# count and reach (doc/plan.rst, section Spare cells).
+SPARE_CHECK := SPARE_CELLS="$(SPARE_CELLS)" SPARE_HOLD=TIELOx1_ASAP7_75t_L \
+  SCAN_ENABLE=scan_en CLOCK_PORT=clk MACRO_HALO=$(MACRO_ROW_HALO) OPENROAD=$(OPENROAD)
+SPARE_CHECK_idg_tile := SPARE_GROUPS=16 SPARE_REACH_UM=18
+SPARE_CHECK_idg_top := SPARE_GROUPS=21 SPARE_REACH_UM=30 SPARE_TILE_MASTER=idg_tile
+
+check-spares:
+	@status=0; \
+	for level in idg_tile idg_top; do \
+	  db=$$( [ $$level = idg_tile ] && echo $(CHECK_TILE_DB) || echo $(CHECK_TOP_DB) ); \
+	  echo "[spares] $$level $$db"; \
+	  env CHECK_DB=$$db SPARE_REF_DB=$(BUILD)/$$level/3_1_place_gp.odb SPARE_REPORT=$(CHECKS_DIR)/spares_$$level.txt \
+	    $(SPARE_CHECK) $$( [ $$level = idg_tile ] && echo '$(SPARE_CHECK_idg_tile)' || echo '$(SPARE_CHECK_idg_top)' ) \
+	    $(CHECK_OPENROAD) scripts/check_spares.tcl || status=1; \
+	done; \
+	exit $$status
+
 # FAULTS
 # Each broken input is made from the current databases or RTL, and each check
 # must fail on it with the line that names the fault.
@@ -370,6 +444,10 @@ check-faults:
 	CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/channels.odb $(CHECK_OPENROAD) scripts/check_channels_fault.tcl
 	$(call expect_fail,channel_width,CHECK_DB=$(FAULTS_DIR)/channels.odb $(CHANNEL_SETTINGS) CHANNEL_REPORT_DIR=$(FAULTS_DIR) $(CHECK_OPENROAD) scripts/check_channels.tcl,^FAIL channel_width +rows 1 and 2)
 	$(call expect_fail,channel_cells,CHECK_DB=$(FAULTS_DIR)/channels.odb $(CHANNEL_SETTINGS) CHANNEL_REPORT_DIR=$(FAULTS_DIR) $(CHECK_OPENROAD) scripts/check_channels.tcl,^FAIL channel_cell +[^ ]+ +SDFH)
+	CHECK_DB=$(CHECK_TILE_DB) FAULT_DB=$(FAULTS_DIR)/spares_input.odb FAULT_KIND=input $(CHECK_OPENROAD) scripts/check_spares_fault.tcl
+	$(call expect_fail,spares_input,CHECK_DB=$(FAULTS_DIR)/spares_input.odb SPARE_REF_DB=$(BUILD)/idg_tile/3_1_place_gp.odb SPARE_REPORT=$(FAULTS_DIR)/spares_input.txt $(SPARE_CHECK) $(SPARE_CHECK_idg_tile) $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL connection +spare_g00_nand2/A)
+	CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/spares_channel.odb FAULT_KIND=channel $(CHECK_OPENROAD) scripts/check_spares_fault.tcl
+	$(call expect_fail,spares_channel,CHECK_DB=$(FAULTS_DIR)/spares_channel.odb SPARE_REF_DB=$(BUILD)/idg_top/3_1_place_gp.odb SPARE_REPORT=$(FAULTS_DIR)/spares_channel.txt $(SPARE_CHECK) $(SPARE_CHECK_idg_top) $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL place +spare_g00_.*overlaps (hard blockage|the tiles))
 	sed '/m_sg_tlast <= 1.b0;/d' rtl/drain.sv > $(FAULTS_DIR)/drain.sv
 	! cmp -s rtl/drain.sv $(FAULTS_DIR)/drain.sv
 	$(call expect_fail,reset_x,RESET_X_OUT=$(FAULTS_DIR)/reset_x $(CHECK_TOOLS) scripts/reset_x.sh idg_top $(RESET_X_FAULT_RTL),^FAIL idg_top m_sg_tlast)

@@ -150,6 +150,19 @@ group or check name.
      - Integration rule: ``rst_n`` also resets the neighbours' stream
        endpoints, and the first beat after reset starts a new packet.
      - reset_core
+   * - R16
+     - Neither level held a spare cell (releases 1.0 and 1.1): a late
+       functional fix would have needed new base layers at both levels and a
+       new placement of every tile.
+     - medium
+     - Spare groups at both levels (plan, section Spare cells): gates, flops
+       on their own clock gate and ties, inserted after global placement,
+       held by tie cells and fixed in place, and a metal-only ECO stage that
+       maps a patch onto them.
+     - ``make check-spares``; the metal-only ECO trial at both levels with
+       sign-off's ``frozen`` check (runs/metal_eco.rst)
+
+R16 was added with release 1.2. It does not come from the readings above.
 
 Two points were open after the review and are now settled.
 

@@ -703,6 +703,122 @@ accumulate with clear, comes to about 400 ps at SS on RVT (clock to output,
 a prefix adder, the clear select and setup, estimate), so we expect the share
 to stay well below the limit.
 
+Spare cells
+-----------
+
+From release 1.2 both levels carry groups of spare cells, so that a late
+functional fix can be wired in the metal layers alone, with the cells, their
+places and the fill unchanged. The spares are not RTL: the global placement
+stage inserts them (``flow/spares.tcl``), and the RTL stays frozen.
+
+**Mix of one group.** 20 cells, 9.4 um of row, laid widest first over four
+rows (about 2.6 by 1.1 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Kind
+     - Cell
+     - Use
+   * - two inverters
+     - ``INVx2``, ``INVx4``
+     - inversion, a mux select, a stronger driver
+   * - two buffers
+     - ``BUFx2``, ``BUFx4``
+     - re-driving a net, a hold delay
+   * - two-input gates
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 
+   * - complex gates
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 
+   * - parity
+     - ``XOR2x1``, ``XNOR2x1``
+     - 
+   * - 2:1 mux
+     - ``AO22x1`` with a spare inverter on the select
+     - the kit has no mux cell
+   * - two scan flops
+     - ``SDFHx1``, as the design's own
+     - a new state bit
+   * - two tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - a constant
+   * - holding tie
+     - ``TIELOx1``
+     - holds every spare input of the group
+
+Every cell is low Vt, the design's primary flavour (its flops, ties and port
+buffers are low Vt too), in the smallest drive that the flow may use (the
+platform's ``xp`` drives are barred). A fix of three spare gates with 30 um
+of wire into the first and out of the last (5.2 fF each) takes 85 ps at SS
+with 5% OCV (``NAND2x1``, ``AOI22x1`` and ``INVx2``: 37.8, 20.2 and 27.4 ps;
+OpenSTA on the kit's SS Liberty, wire resistance left out); the same gates in
+super-low Vt would save 14 ps. A register-to-register path through such a
+fix arrives 173 ps after the clock and meets 889 ps with about 650 ps to
+spare. Spliced into an existing path, a fix therefore needs about 100 ps of
+setup slack at SS on that path (the 85 ps of the gates and some wire
+resistance). Most paths of either level have that; the lanes' accumulate
+loops and the chain hops are among those that do not.
+
+**How they are held.** Every input of a spare gate and the flops' data
+inputs sit on the group's holding tie (net ``spare_gNN_lo``), and every
+output is open. The spare flops are stitched into the scan chains with the
+design's own flops, so full scan holds and a flop taken later is already
+scanned, and their scan enable is ``scan_en``. They hang on the level's clock
+like its other registers and the tree builder takes them in, so a fix that
+takes one needs no new clock branch: it moves the data input from the tie to
+the new logic in metal. Each spare cell is placed ``FIRM``, so no
+legalization moves it; the gates and ties are ``dont_touch``, and so is the
+holding net. The flops are not, because the tree builder reconnects their
+clock pins and the hold repair their scan inputs, and both stop on a
+``dont_touch`` cell; the flow's own Vt swaps skip every spare by name.
+``make check-spares`` shows on the final database that none was taken,
+moved, resized or removed.
+
+A clock gate of their own, with its enable tied off and its test enable on
+``scan_en``, was tried first and dropped: OpenSTA reads such a gate's output
+as a constant even with the test enable free, so the flow left the spare
+flops untimed (no clock arrival at the tree stage of the first trial), and
+their scan hops would have had no hold repair.
+
+Clock power: each spare flop adds a clock pin of 0.49 fF and its share of a
+leaf wire to the tree, and the flop's own clock power; its data input is
+tied, so nothing else toggles. The measured cost stands in the section
+Measured figures.
+
+**Where they stand.**
+
+- Tile: 16 groups on a grid of four by four over the core, each at the middle
+  of its cell of the grid, at least 8 um from the core's edges, where the chain
+  flops stand beside the pins. A group goes to the nearest free place of its
+  size (at most 12 um away), clear of the well ties. The groups take
+  about 2.5 um\ :sup:`2` each, 0.2% of the core in all, and stand among the
+  placed cells, not on the lanes' accumulate loops: the placement is read
+  before routing (runs/tile_route.rst, tile_route_6).
+- Top: 21 groups at places that ``scripts/spare_places.py`` chose for a reach
+  of 27 um to a group's centre over the registers of top_route_16's placed
+  database (``flow/top.mk`` lists them): in the strip below row 1, in the west
+  column beside the register file, the feeder and the reset logic, and in the
+  gaps between the SRAM pairs beside ``post`` and ``drain``, where those units'
+  registers stand. None stands in a channel between tiles or within the hull
+  of the tiles, over an SRAM or its 2 um halo, or on the clock spine's sites
+  (all in the channel between the rows).
+- Stage: after global placement and before the chains are stitched, so that
+  the spare flops join the chains, and before legalization and the tree, so
+  that the other cells are legalized around them.
+
+**Reach.** The largest Manhattan distance from any register of the level to
+the nearest group in which a flop and a spare of every kind are free,
+counted to the farthest of those cells: the plan's figures are 18 um in the
+tile and 30 um at the top. A grid of four by four reaches 16.2 um to a group's
+centre in the tile; the four rows of a group add about 1.5 um. Five by four
+groups would reach about 16 um, but for 2.1% of the cells; the grid of four
+by four keeps the spares at 1.6% of the tile's cells (320 of about 20,300) and
+the top at 1.7% (420 of about 25,300). Both counts are in each level's cell
+figures.
+
 Cell estimates
 --------------
 

@@ -48,6 +48,12 @@ if {[env_value LEGALIZE_REACH_UM ""] ne "" && [info commands detailed_placement]
   }
 }
 
+# Spare cells (flow/spares.tcl) carry this prefix. No repair, tree or ECO
+# step may resize, move or remove one.
+proc is_spare_name {name} {
+  return [string match spare_g* $name]
+}
+
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) [env_list MACRO_LEFS]] {

@@ -80,6 +80,7 @@ proc swap_for_slew {} {
       }
       if {$driver eq ""} continue
       set inst [get_cells -of_objects $driver]
+      if {[is_spare_name [get_full_name $inst]]} continue
       dict set drivers [get_full_name $inst] $inst
     }
     set changed 0

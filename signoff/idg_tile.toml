@@ -1,10 +1,15 @@
 include = "signoff/idg_tile.limits.toml"
 design = "designs/idg_tile.json"
 
+# The level's build folder. A metal-only ECO signs off its own folder with
+# -D dir=... (signoff/idg_tile.metal.toml).
+[vars]
+dir = "build/idg_tile"
+
 [files]
-synth = "build/idg_tile/1_synth.v"
-odb = "build/idg_tile/6_final.odb"
-gds = "build/idg_tile/6_final.gds"
+synth = "$dir/1_synth.v"
+odb = "$dir/6_final.odb"
+gds = "$dir/6_final.gds"
 
 [[mode]]
 name = "func"

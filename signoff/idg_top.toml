@@ -3,10 +3,15 @@ design = "design.json"
 # About 190,000 cells flat, so every tool gets three times its usual time.
 patience = 3
 
+# The level's build folder. A metal-only ECO signs off its own folder with
+# -D dir=... (signoff/idg_top.metal.toml).
+[vars]
+dir = "build/idg_top"
+
 [files]
-synth = "build/idg_top/1_synth.v"
-odb = "build/idg_top/6_final.odb"
-gds = "build/idg_top/6_final.gds"
+synth = "$dir/1_synth.v"
+odb = "$dir/6_final.odb"
+gds = "$dir/6_final.gds"
 
 [[mode]]
 name = "func"
