@@ -277,6 +277,18 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call metal_rules,$(level))))
 
+# The trial patch of each level (tests/metal/LEVEL.trial.tcl): one register's
+# output net re-driven through a spare buffer, written from the level's final
+# database by scripts/metal_trial_patch.tcl.
+METAL_TRIAL_idg_tile := TRIAL_SPARE=spare_g05_buf_a TRIAL_REACH_UM=18
+METAL_TRIAL_idg_top := TRIAL_SPARE=spare_g02_buf_a TRIAL_REACH_UM=30
+metal-trial-patch-%:
+	mkdir -p tests/metal
+	CHECK_DB=$(BUILD)/$*/6_final.odb CHECK_SPEF=$(BUILD)/$*/6_final.spef CHECK_SDC=constraints/$*.func.sdc \
+	  $(if $(filter idg_top,$*),MACRO_LIBS_SS="$(idg_top_SRAM_LIBS) $(BUILD)/idg_tile/idg_tile_ss.lib") \
+	  $(METAL_TRIAL_$*) TRIAL_MIN_SLACK_PS=200 TRIAL_PATCH=tests/metal/$*.trial.tcl \
+	  $(CHECK_OPENROAD) scripts/metal_trial_patch.tcl
+
 # TARGETS
 .PHONY: all rebuild ci-tile clean FORCE
 FORCE:
@@ -419,6 +431,19 @@ check-spares:
 	    $(CHECK_OPENROAD) scripts/check_spares.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Pictures of the spare groups on the final databases (runs/idg_tile_spares.png
+# and runs/idg_top_spares.png come from here), with each tile group's
+# distance to the lanes' accumulate registers and the chain registers.
+.PHONY: spare-maps
+spare-maps:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(CHECK_TILE_DB) MAP_DUMP=$(CHECKS_DIR)/spare_map_idg_tile.txt $(CHECK_OPENROAD) scripts/spare_map_dump.tcl
+	python3 scripts/spare_map.py $(CHECKS_DIR)/spare_map_idg_tile.txt --png $(CHECKS_DIR)/idg_tile_spares.png --scale 12 \
+	  | tee $(CHECKS_DIR)/spare_map_idg_tile.rpt
+	CHECK_DB=$(CHECK_TOP_DB) MAP_DUMP=$(CHECKS_DIR)/spare_map_idg_top.txt $(CHECK_OPENROAD) scripts/spare_map_dump.tcl
+	python3 scripts/spare_map.py $(CHECKS_DIR)/spare_map_idg_top.txt --png $(CHECKS_DIR)/idg_top_spares.png --scale 3 --mark 4 \
+	  > $(CHECKS_DIR)/spare_map_idg_top.rpt
 
 # FAULTS
 # Each broken input is made from the current databases or RTL, and each check

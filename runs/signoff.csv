@@ -4,10 +4,10 @@ idg_tile,core_area_um2,4192.04
 idg_tile,die_area_um2,4480.43
 idg_tile,excepted_endpoints,0
 idg_tile,exceptions,1
-idg_tile,hold_slack_ns,0.002896
+idg_tile,hold_slack_ns,0.000686
 idg_tile,period_ns,0.889
 idg_tile,power_mw,16.094
-idg_tile,setup_slack_ns,0.004546
+idg_tile,setup_slack_ns,0.022738
 idg_tile,synth_cells,17346
 idg_tile,timed_endpoints,12581
 idg_tile,wire_length_um,78108.4

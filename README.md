@@ -78,9 +78,13 @@ Other targets:
 | `make check-reset-x` | four-state Icarus runs: no control output unknown after reset |
 | `make check-slvt`, `make check-chain-pins` | SLVT share and chain pin offsets on the final databases |
 | `make check-channels` | width of every channel between neighbouring tiles and every standard cell in one, on the top's final database |
+| `make check-spares` | the spare groups of both levels on their final databases: mix, inserted master and place, ties and open outputs, places, reach |
+| `make LEVEL-metal-eco METAL_PATCH=FILE` | a metal-only ECO: the patch mapped onto the spares of the level's final database, in `build/metal/LEVEL`, to GDS and views |
+| `make LEVEL-metal-signoff` | sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and `slack` on that ECO, against the database it started from |
+| `make metal-trial-patch-LEVEL` | writes the trial patch `tests/metal/LEVEL.trial.tcl` from the level's final database |
 | `make check-faults`, `make handoff-faults` | feed each own check a broken input, which it must fail |
 
-Where `signoff` measures nothing, these own checks stand in: flat timing with skew and insertion delay, the scan shift, the four-state reset run, the SLVT share, the chain pin offsets, the channels between the tiles (`scripts/check_channels.tcl`), the tile's starting utilization and the top's south-edge pin order (`scripts/check_floorplan.tcl`). `scripts/gds_digest.py` hashes a GDS with its date records zeroed, so that two streams of the same layout compare equal.
+Where `signoff` measures nothing, these own checks stand in: flat timing with skew and insertion delay, the scan shift, the four-state reset run, the SLVT share, the chain pin offsets, the channels between the tiles (`scripts/check_channels.tcl`), the spare cells (`scripts/check_spares.tcl`), the tile's starting utilization and the top's south-edge pin order (`scripts/check_floorplan.tcl`). `scripts/gds_digest.py` hashes a GDS with its date records zeroed, so that two streams of the same layout compare equal.
 
 ## Layout of the repository
 
