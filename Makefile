@@ -434,13 +434,16 @@ check-spares:
 
 # Pictures of the spare groups on the final databases (runs/idg_tile_spares.png
 # and runs/idg_top_spares.png come from here), with each tile group's
-# distance to the lanes' accumulate registers and the chain registers.
+# distance to the lanes' accumulate registers and the chain registers, and
+# the cells of the tile's near-critical setup paths beside each group.
 .PHONY: spare-maps
 spare-maps:
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$(CHECK_TILE_DB) MAP_DUMP=$(CHECKS_DIR)/spare_map_idg_tile.txt $(CHECK_OPENROAD) scripts/spare_map_dump.tcl
 	python3 scripts/spare_map.py $(CHECKS_DIR)/spare_map_idg_tile.txt --png $(CHECKS_DIR)/idg_tile_spares.png --scale 12 \
 	  | tee $(CHECKS_DIR)/spare_map_idg_tile.rpt
+	CHECK_DB=$(CHECK_TILE_DB) CHECK_SPEF=$(BUILD)/idg_tile/6_final.spef CHECK_SDC=constraints/idg_tile.func.sdc \
+	  SLACK_PS=100 NEAR_UM=5 $(CHECK_OPENROAD) scripts/spare_paths.tcl | grep -v '^\[' > $(CHECKS_DIR)/spare_paths_idg_tile.rpt
 	CHECK_DB=$(CHECK_TOP_DB) MAP_DUMP=$(CHECKS_DIR)/spare_map_idg_top.txt $(CHECK_OPENROAD) scripts/spare_map_dump.tcl
 	python3 scripts/spare_map.py $(CHECKS_DIR)/spare_map_idg_top.txt --png $(CHECKS_DIR)/idg_top_spares.png --scale 3 --mark 4 \
 	  > $(CHECKS_DIR)/spare_map_idg_top.rpt

@@ -785,25 +785,44 @@ their scan hops would have had no hold repair.
 
 Clock power: each spare flop adds a clock pin of 0.49 fF and its share of a
 leaf wire to the tree, and the flop's own clock power; its data input is
-tied, so nothing else toggles. The measured cost stands in the section
-Measured figures.
+tied, so nothing else toggles. OpenSTA's ``report_power`` on the tile's
+tree stage (TT, tile_route_6) gives the 32 spare flops 58.5 uW, 1.8 uW each,
+almost all of it internal clock power: 0.36% of the tile's 16.1 mW, and about
+77 uW for the top's 42. The spare gates and ties draw leakage only.
 
 **Where they stand.**
 
-- Tile: 16 groups on a grid of four by four over the core, each at the middle
-  of its cell of the grid, at least 8 um from the core's edges, where the chain
-  flops stand beside the pins. A group goes to the nearest free place of its
-  size (at most 12 um away), clear of the well ties. The groups take
-  about 2.5 um\ :sup:`2` each, 0.2% of the core in all, and stand among the
-  placed cells, not on the lanes' accumulate loops: the placement is read
-  before routing (runs/tile_route.rst, tile_route_6).
-- Top: 21 groups at places that ``scripts/spare_places.py`` chose for a reach
-  of 27 um to a group's centre over the registers of top_route_16's placed
-  database (``flow/top.mk`` lists them): in the strip below row 1, in the west
-  column beside the register file, the feeder and the reset logic, and in the
-  gaps between the SRAM pairs beside ``post`` and ``drain``, where those units'
-  registers stand. None stands in a channel between tiles or within the hull
-  of the tiles, over an SRAM or its 2 um halo, or on the clock spine's sites
+- Tile: 16 groups on a grid of four by four over the core, each at the
+  middle of its cell of the grid (the outer centres 8.1 um from the core's
+  edges). A group goes to the nearest free place of its size (at most 12 um
+  away), clear of the well ties. The groups take about 2.5 um\ :sup:`2`
+  each, 1.0% of the core in all. The placement was read before routing
+  (``make spare-maps``; runs/tile_route.rst, tile_route_6): the lanes'
+  accumulate registers fill the upper middle of the core, and five groups
+  stand among them (12 to 59 accumulate registers within 5 um of g09, g10,
+  g13, g14 and g15); the chain stage registers stand in a column in the
+  middle and along the south, beside g01, g05, g10 and g14. The cells of the
+  tile's near-critical setup paths (under 100 ps at SS) cluster around the
+  south-west groups g00 to g04, on the return chain's select, which is the
+  tile's worst path with or without spares. A group is 9.4 um of row in a
+  block of about 2.4 by 1.1 um, placed before legalization, so the
+  legalizer moves the cells that it covers by a few sites; the tile's slack
+  after global routing (+13.3 ps) and at sign-off (+22.7 ps) came out above
+  release 1.1's (+10.1 and +4.5 ps), so no group was moved off a loop.
+- Top: 21 groups at places that ``scripts/spare_places.py`` chose greedily
+  for a reach of 25 um to a group's centre over the registers of the placed
+  top, dropping a place within 3 um of an earlier one (``flow/top.mk`` lists
+  them). The registers come from the placed database of 1.2's first build:
+  the places that the first build used, chosen for 27 um on release 1.1's
+  placed top, left one register of ``drain`` 35.1 um from its nearest group
+  once the top was placed on the tile of 1.2 (runs/top_route.rst,
+  top_route_17). The spare stage comes after global placement, so the
+  registers' places at global placement do not depend on the spares. The
+  groups stand in the strip below row 1, in the west column beside the
+  register file, the feeder and the reset logic, and in the gaps between the
+  SRAM pairs beside ``post`` and ``drain``, where those units' registers
+  stand. None stands in a channel between tiles or within the hull of the
+  tiles, over an SRAM or its 2 um halo, or on the clock spine's sites
   (all in the channel between the rows).
 - Stage: after global placement and before the chains are stitched, so that
   the spare flops join the chains, and before legalization and the tree, so

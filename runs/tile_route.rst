@@ -246,3 +246,122 @@ came out byte for byte as before, and sign-off passed:
 
 ``make check-scan-tile`` shifted both chains (1,210 and 1,211 flops) on this
 database.
+
+tile_route_6
+------------
+
+The tile of release 1.2, with 16 spare groups (doc/plan.rst, section Spare
+cells), built from an empty build folder at commit c03d42a with ``make
+THREADS=8 SIGNOFF_JOBS=12 signoff`` in a clean clone (44 minutes to the
+views), and again at commit 050b97d, which changed only the record of its
+figures (see runs/release.rst, Release 1.2). The stages up to global
+placement are those of tile_route_5; the spare stage then placed 320 cells
+in 16 groups of 2.35 by 1.08 um on the grid of four by four (reports/spares.txt).
+
+The placement was read before routing (``make spare-maps`` on the final
+database gives the same figures as on the placed one, ``idg_tile_spares.png``).
+The lanes' accumulate registers fill the upper middle of the core, and five
+groups stand among them; the chain stage registers stand in a column in the
+middle and along the south. The near-critical setup paths (446 endpoints
+under 100 ps at SS on the final database, 2,027 cells) cluster around the
+south-west groups, on the return chain's select:
+
+.. list-table:: Tile groups against the loops (tile_route_6, final database)
+   :header-rows: 1
+
+   * - Group
+     - Centre (um)
+     - Accumulate registers within 5 um
+     - Chain registers within 5 um
+     - Near-critical cells within 5 um
+     - Worst slack among them (ps)
+   * - g00 to g04
+     - south and south-west
+     - 0
+     - 0 to 24
+     - 50 to 160
+     - +25.6 (g01)
+   * - g05 to g08, g11, g12
+     - middle and edges
+     - 0 to 8
+     - 0 to 9
+     - 0 to 16
+     - +28.8 (g05)
+   * - g09
+     - 24.8, 41.6
+     - 37
+     - 0
+     - 0
+     - 
+   * - g10
+     - 41.5, 41.6
+     - 17
+     - 14
+     - 21
+     - +27.4
+   * - g13
+     - 24.8, 57.8
+     - 12
+     - 0
+     - 48
+     - +73.0
+   * - g14
+     - 41.5, 57.8
+     - 59
+     - 17
+     - 50
+     - +27.4
+   * - g15
+     - 57.6, 57.8
+     - 35
+     - 4
+     - 1
+     - +32.7
+
+Timing came out at or above tile_route_5's at every stage: setup +20.0 ps
+after placement (+20.0), +13.3 ps after global routing (+10.1), +21.2 ps after
+the ECO's first repair (+16.5) and +25.2 ps in the flow's final report
+(+8.0), so no group was moved off a loop. The worst setup path is the
+return chain's select, ``ret_in_valid`` into ``ret_out_im[12]``, as in
+tile_route_5.
+
+.. list-table:: Sign-off, tile_route_6 (SIGNOFF PASS, 27 checks, on the record of 050b97d)
+   :header-rows: 1
+
+   * - Figure
+     - tile_route_6
+     - tile_route_5
+   * - setup slack, func SS / TT / FF (ps)
+     - +22.7 / +81.8 / +108.5
+     - +4.5 / +76.0 / +104.5
+   * - hold slack, func and shift, SS / TT / FF (ps)
+     - +12.7 / +8.3 / +0.7
+     - +17.8 / +11.4 / +2.9
+   * - setup slack, shift SS (ps)
+     - +3,073
+     - +3,106
+   * - clock skew, latency at SS, clock slew at TT (ps)
+     - 38.8, 210.8, 20.6
+     - 38.8, 212.8, 20.4
+   * - static IR drop
+     - 0.43% (3.04 mV)
+     - 0.44% (3.09 mV)
+   * - power (mW, tile bench at TT)
+     - 16.12
+     - 16.09
+   * - placed cells, utilization
+     - 20,126, 70.2%
+     - 19,997, 69.6%
+   * - router violations, DRC
+     - 0, PASS
+     - 0, PASS
+
+Hold is thinner at every corner. The worst hold path at FF is a return
+chain input, ``ret_in_re[13]`` into ``ret_out_re[13]`` (+0.7 ps), whose
+register stands 4 um east of group g14; in tile_route_5 it was
+``ret_in_re[34]`` (+2.9 ps). The ECO repairs hold to 3 ps and its last
+round of Vt swaps to 1 ps on the flow's own extraction, and sign-off read
+this endpoint 0.3 ps below the flow's figure. The first sign-off run, on
+the record of 1.1, failed only its ``record`` check: setup +22.7 ps lay
+beyond the 17.8 ps band around the recorded +4.5 ps. ``signoff run --only
+slack --record`` renewed the tile's slack figures (commit 050b97d).

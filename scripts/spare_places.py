@@ -25,6 +25,10 @@ def main():
     parser.add_argument("--reach", type=float, help="um from a register to a group centre")
     parser.add_argument("--lattice", type=float, help="pitch of the diagonal lattice, um")
     parser.add_argument("--groups", type=int, help="most groups on the lattice")
+    parser.add_argument("--merge", type=float, default=0.0,
+                        help="drop a chosen place within this Manhattan distance (um) of an earlier one")
+    parser.add_argument("--given", default="",
+                        help="x,y places kept as they are; the greedy choice covers only what they leave")
     parser.add_argument("--margin", type=float, default=0.0,
                         help="lattice points keep this far inside the core's edges, where the pins' flops are")
     parser.add_argument("--half-width", type=float, default=1.4)
@@ -70,6 +74,13 @@ def main():
     within = (np.abs(gx[:, None] - regs[None, :, 0]) + np.abs(gy[:, None] - regs[None, :, 1])) <= args.reach
     left = np.ones(len(regs), bool)
     places = []
+    for word in args.given.split():
+        x, y = (float(value) for value in word.split(","))
+        left &= (np.abs(regs[:, 0] - x) + np.abs(regs[:, 1] - y)) > args.reach
+        places.append((x, y))
+    if places:
+        print(f"spare_places: {len(places)} given places leave {int(left.sum())} registers beyond the reach",
+              file=sys.stderr)
     while left.any():
         counts = within[:, left].sum(axis=1)
         best = int(np.argmax(counts))
@@ -77,6 +88,14 @@ def main():
             sys.exit(f"spare_places: {int(left.sum())} registers lie beyond the reach of every free place")
         places.append((gx[best], gy[best]))
         left &= ~within[best]
+    kept = []
+    for x, y in places:
+        if any(abs(x - a) + abs(y - b) < args.merge for a, b in kept):
+            print(f"spare_places: {x:.1f},{y:.1f} dropped, within {args.merge} um of an earlier place",
+                  file=sys.stderr)
+            continue
+        kept.append((x, y))
+    places = kept
     print(" ".join(f"{x:.1f},{y:.1f}" for x, y in places))
     print(f"spare_places: {len(places)} groups for {len(regs)} registers at a reach of {args.reach} um",
           file=sys.stderr)
