@@ -12,7 +12,7 @@ idg_tile,synth_cells,17346
 idg_tile,timed_endpoints,12581
 idg_tile,wire_length_um,78108.4
 idg_top,bench_subgrid_cycles,16384
-idg_top,cell_area_um2,3393.06
+idg_top,cell_area_um2,3486.33
 idg_top,core_area_um2,79642.9
 idg_top,die_area_um2,82122.2
 idg_top,excepted_endpoints,8
