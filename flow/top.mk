@@ -117,7 +117,9 @@ idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_I
 # (top_route_10). That session once covered every endpoint of the shift
 # mode, and in top_route_12 it buffered the input stem of s_vis_tdata[2]
 # after the SS setup session, which left u_vis_in.header_error at -6.4 ps
-# in sign-off; constraints/idg_top.scan_hops.sdc now limits it to the hops.
+# in sign-off; constraints/idg_top.scan_hops.sdc now limits it to the hops
+# and to the paths from the stream inputs into the SRAMs, which flat timing
+# read 2.8 ps short at FF in top_route_17.
 # Slew is repaired with 10% to spare before the second
 # route. The load-group repeaters of flow/eco_split.tcl served a scan-enable
 # group of post in the spine channel, and with post out of the channel they
