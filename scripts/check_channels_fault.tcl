@@ -17,6 +17,7 @@ set north [[[$block findInst u_tile7] getBBox] yMin]
 set west [[[$block findInst u_tile1] getBBox] xMin]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
     $inst setLocation $west [expr {($south + $north) / 2}]
     puts "Moved row 2 up by 2 um and [$inst getName] into the channel"
     break

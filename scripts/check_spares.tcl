@@ -457,8 +457,12 @@ dict for {tag members} $groups {
 }
 close $handle
 puts [join $results \n]
-foreach line [lrange $faults 0 19] {
-  puts $line
+# The first ten faults of each item.
+set shown [dict create]
+foreach line $faults {
+  set item [lindex $line 1]
+  dict incr shown $item
+  if {[dict get $shown $item] <= 10} { puts $line }
 }
 if {[llength [lsearch -all $results FAIL*]] || [llength $faults]} {
   puts "check_spares: FAIL, see $::env(SPARE_REPORT)"

@@ -21,6 +21,7 @@ switch -- $::env(FAULT_KIND) {
     }
     if {$target eq "NULL"} { error "no logic net found" }
     $spare setDoNotTouch 0
+    [[$spare findITerm A] getNet] setDoNotTouch 0
     [$spare findITerm A] connect $target
   }
   channel {
@@ -31,7 +32,7 @@ switch -- $::env(FAULT_KIND) {
     set moved 0
     foreach inst [$block getInsts] {
       if {![string match spare_g00_* [$inst getName]]} continue
-      lassign [$inst getLocation] x0 y0
+      $inst setPlacementStatus PLACED
       $inst setLocation [expr {$west + $moved * 300}] $y
       incr moved
     }
