@@ -139,7 +139,7 @@ $$(eval $$(call stamp,$(BUILD)/$(1)/3_place.stamp,flow/common.tcl flow/place.tcl
 $$(eval $$(call stamp,$(BUILD)/$(1)/4_cts.stamp,flow/common.tcl flow/cts.tcl flow/repair.tcl $$($(1)_MODE_SDCS) $$($(1)_CTS_SCRIPTS),$$($(1)_STAMP_SETTINGS) $$($(1)_CTS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_1_grt.stamp,flow/common.tcl flow/global_route.tcl flow/repair.tcl $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/5_2_route.stamp,flow/common.tcl flow/detail_route.tcl,$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE)))
-$$(eval $$(call stamp,$(BUILD)/$(1)/5_3_eco.stamp,flow/common.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/extract.tcl $$(if $$($(1)_ECO_SPLIT),flow/eco_split.tcl) $$(if $$($(1)_ECO_SCAN_HOLD_MARGIN),constraints/$(1).scan_hops.sdc) $$(if $$($(1)_ECO_SCAN_BUFFER),flow/top/eco_scan_buffers.tcl) $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE) $$($(1)_ECO) $$($(1)_ECO_SCAN_HOLD_MARGIN) $$($(1)_ECO_SCAN_BUFFER) $(REPAIR_SCENES) $(REPAIR_SWAP_SCENES)))
+$$(eval $$(call stamp,$(BUILD)/$(1)/5_3_eco.stamp,flow/common.tcl flow/repair.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/extract.tcl $$(if $$($(1)_ECO_SPLIT),flow/eco_split.tcl) $$(if $$($(1)_ECO_SCAN_HOLD_MARGIN),constraints/$(1).scan_hops.sdc) $$(if $$($(1)_ECO_SCAN_BUFFER),flow/top/eco_scan_buffers.tcl) $$(if $$($(1)_ECO_SRAM_HOLD_MARGIN),flow/top/eco_sram_hold.tcl constraints/$(1).sram_inputs.sdc) $$($(1)_MODE_SDCS),$$($(1)_STAMP_SETTINGS) $$($(1)_ROUTE) $$($(1)_ECO) $$($(1)_ECO_SCAN_HOLD_MARGIN) $$($(1)_ECO_SCAN_BUFFER) $$($(1)_ECO_SRAM_HOLD_MARGIN) $$($(1)_ECO_SRAM_HOLD_BUFFER) $(REPAIR_SCENES) $(REPAIR_SWAP_SCENES)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/6_final.stamp,flow/common.tcl flow/final.tcl $$($(1)_SDC),$$($(1)_STAMP_SETTINGS) $(FILL_CELLS)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/gds.stamp,flow/gds.py,$(CELL_GDS) $$($(1)_GDS_FILES) $(KLAYOUT_TECH)))
 $$(eval $$(call stamp,$(BUILD)/$(1)/views.stamp,flow/common.tcl flow/views.tcl $$($(1)_VIEW_SDC),$$($(1)_STAMP_SETTINGS) $$($(1)_VIEW_SOURCE) $$($(1)_VIEW)))
@@ -175,13 +175,16 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_2_route.s
 # hold margin (NAME_ECO_SCAN_HOLD_MARGIN) in one more FF shift session,
 # limited to the scan hops by constraints/NAME.scan_hops.sdc, resize the
 # buffers of the tiles' scan pins to a stronger cell (NAME_ECO_SCAN_BUFFER,
-# flow/top/eco_scan_buffers.tcl), and give far groups of loads a repeater
+# flow/top/eco_scan_buffers.tcl), put delay buffers at the SRAM pins that
+# the stream inputs reach until they hold NAME_ECO_SRAM_HOLD_MARGIN at FF
+# (flow/top/eco_sram_hold.tcl), and give far groups of loads a repeater
 # of their own (NAME_ECO_SPLIT, flow/eco_split.tcl), before the second route.
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/5_3_eco.stamp
 	cp $$< $$@
 	$(call repair,$(1),5_3_eco,$$@,extracted,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO))
 	$$(if $$($(1)_ECO_SCAN_HOLD_MARGIN),$$(call run,$(1),5_3_eco_ff_shift_hold_scan,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO) REPAIR_DB=$$@ REPAIR_SCENE=ff:scan_hops:hold REPAIR_PARASITICS=extracted REPAIR_LABEL=5_3_eco_ff_shift_hold_scan HOLD_MARGIN=$$($(1)_ECO_SCAN_HOLD_MARGIN),$(OPENROAD) -exit -no_init flow/repair.tcl))
 	$$(if $$($(1)_ECO_SCAN_BUFFER),$$(call run,$(1),5_3_eco_scan_buffers,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO) ECO_SCAN_BUFFER=$$($(1)_ECO_SCAN_BUFFER),$(OPENROAD) -exit -no_init flow/top/eco_scan_buffers.tcl))
+	$$(if $$($(1)_ECO_SRAM_HOLD_MARGIN),$$(call run,$(1),5_3_eco_sram_hold,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO) SRAM_HOLD_MARGIN=$$($(1)_ECO_SRAM_HOLD_MARGIN) SRAM_HOLD_BUFFER=$$($(1)_ECO_SRAM_HOLD_BUFFER),$(OPENROAD) -exit -no_init flow/top/eco_sram_hold.tcl))
 	$$(if $$($(1)_ECO_SPLIT),$$(call run,$(1),5_3_eco_split,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO),$(OPENROAD) -exit -no_init flow/eco_split.tcl))
 	$$(call run,$(1),5_3_eco_route,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO),$(OPENROAD) -exit -no_init flow/eco_route.tcl)
 	$(call swap,$(1),5_3_swap,$$@,$$($(1)_LAYOUT_ENV) $$($(1)_ROUTE) $$($(1)_ECO))

@@ -117,9 +117,7 @@ idg_top_ROUTE := LAYER_ADJUSTMENT=0.25 SETUP_MARGIN=10 HOLD_MARGIN=5 ROUTE_END_I
 # (top_route_10). That session once covered every endpoint of the shift
 # mode, and in top_route_12 it buffered the input stem of s_vis_tdata[2]
 # after the SS setup session, which left u_vis_in.header_error at -6.4 ps
-# in sign-off; constraints/idg_top.scan_hops.sdc now limits it to the hops
-# and to the paths from the stream inputs into the SRAMs, which flat timing
-# read 2.8 ps short at FF in top_route_17.
+# in sign-off; constraints/idg_top.scan_hops.sdc now limits it to the hops.
 # Slew is repaired with 10% to spare before the second
 # route. The load-group repeaters of flow/eco_split.tcl served a scan-enable
 # group of post in the spine channel, and with post out of the channel they
@@ -131,6 +129,15 @@ idg_top_ECO_SCAN_HOLD_MARGIN := 10
 # input of u_tile2 by 4.2 ps behind a BUFx4 (top_route_14). Each one weaker
 # than a BUFx12f is resized to it before the second route.
 idg_top_ECO_SCAN_BUFFER := BUFx12f_ASAP7_75t_L
+# Paths from the stream inputs into the SRAM write data held about 3 ps at
+# FF in the top alone and read 12 ps lower in flat timing (top_route_17:
+# -2.8 ps), which budgets the ports from the tile registers nearest the mean
+# clock arrival. Adding them to the scan hops' session at 16 ps
+# (top_route_18) put hold buffers on the input stems ahead of the stream
+# header logic, and setup then missed by 67.6 ps at SS. Delay buffers go at
+# the SRAM pins instead, one pin a buffer, until each holds 16 ps at FF.
+idg_top_ECO_SRAM_HOLD_MARGIN := 16
+idg_top_ECO_SRAM_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
