@@ -65,7 +65,8 @@ for {set round 1} {$round <= 4} {incr round} {
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
       -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
   }
-  estimate_parasitics -global_routing
+  # The new nets carry no parasitics until they are extracted, which leaves
+  # out their wire delay, in the safe direction for hold.
   puts "sram hold: round $round, [llength $short] pins under $margin ps, $added buffers so far"
 }
 set left [sram_endpoints $margin]
@@ -90,7 +91,7 @@ global_connect
 set handle [open $reports/5_3_eco_sram_hold.txt w]
 puts $handle "SRAM pins under $margin ps at FF (shift, paths from the stream inputs): [llength $start] before, worst $worst_before ps"
 puts $handle "delay buffers added: $added ($cell)"
-puts $handle "SRAM pins under $margin ps after, on estimated wires for the new nets: [llength $left]"
+puts $handle "SRAM pins under $margin ps after, the new nets without wires: [llength $left]"
 close $handle
 puts "sram hold: [llength $start] pins under $margin ps (worst $worst_before ps), $added buffers, [llength $left] left"
 write_db $database
