@@ -436,7 +436,7 @@ check-spares:
 	exit $$status
 
 # Pictures of the spare groups on the final databases (runs/idg_tile_spares.png
-# and runs/idg_top_spares.png come from here), with each tile group's
+# and runs/idg_top_route_17_spares.png come from here), with each tile group's
 # distance to the lanes' accumulate registers and the chain registers, and
 # the cells of the tile's near-critical setup paths beside each group.
 .PHONY: spare-maps

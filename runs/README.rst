@@ -392,6 +392,60 @@ so every figure that crosses a macro is an estimate.
      - 0
      - 0
      - 82,122 (die)
+   * - tile_route_6
+     - tile
+     - GDS, sign-off (``--release``), spares
+     - +22.7
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 4,480 (die)
+   * - top_route_17
+     - top
+     - GDS, sign-off (fails record and levels), spares
+     - +5.2
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 82,122 (die)
+   * - top_route_18
+     - top
+     - ECO, stopped before sign-off
+     - -67.6 (flow's final report)
+     - -606.9
+     - not kept
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - top_route_19
+     - top
+     - GDS, stopped before sign-off
+     - -12.8 (flow's final report)
+     - -12.8
+     - not kept
+     - 0
+     - n/a
+     - 82,122 (die)
+   * - tile_metal_1
+     - tile
+     - metal-only ECO on tile_route_6, sign-off subset
+     - +21.2
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,480 (die)
+   * - top_metal_1
+     - top
+     - metal-only ECO on top_route_17, sign-off subset
+     - +2.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 82,122 (die)
 
 Records:
 
@@ -400,20 +454,26 @@ Records:
   tile-view fault and the placement on the tile's post-tree views.
 - ``tile_cts.rst``: the tile's clock trees and the corrected skew reading.
 - ``tile_route.rst``: the routed tile, the patches that extraction dropped,
-  its sign-off figures, and the tile again on the shifted M6 grid.
+  its sign-off figures, the tile again on the shifted M6 grid, and the tile
+  with spare cells (tile_route_6).
 - ``top_cts.rst``: the top's clock trees, from the delayed AXI4-Lite branch
   to the balanced port registers.
 - ``top_route.rst``: the routed top, its router markers on the rotated row,
   the shifted M6 grid that removed them, both runs' sign-off and flat
   timing figures, and the ECOs and sign-off of the top with closed channels
-  (top_route_10 to top_route_16, the last the release run of 1.1).
+  (top_route_10 to top_route_16, the last the release run of 1.1), and the
+  tops with spare cells (top_route_17 onwards).
 - ``top_channels.rst``: the channels between the tiles closed to cells, from
   top_place_4 to top_place_12.
 - ``release.rst``: the release runs, tile_route_5 and top_route_9 (1.0) and
   top_route_16 on the same tile (1.1), with both levels' verdicts and the
-  own checks.
+  own checks, and the builds of 1.2 so far (not released).
+- ``metal_eco.rst``: the metal-only ECO stage and its trials on spare cells.
 - ``signoff.csv``: the figures that sign-off compares on its next run.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.
 
-Pictures: ``idg_tile_place.png`` and ``idg_top_place.png`` (placed), and
-``idg_tile.png`` and ``idg_top.png`` (routed, supply mesh left out).
+Pictures: ``idg_tile_place.png`` and ``idg_top_place.png`` (placed),
+``idg_tile.png`` and ``idg_top.png`` (routed, supply mesh left out), and
+``idg_tile_spares.png`` (tile_route_6) and ``idg_top_route_17_spares.png``
+(the spare groups in red, from ``make spare-maps``; the top's places of
+top_route_17 were replaced after it).

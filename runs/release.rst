@@ -1,3 +1,53 @@
+Release 1.2 (not released)
+==========================
+
+Release 1.2 adds spare cells at both levels (doc/plan.rst, section Spare
+cells). It was not released: no ``make signoff`` on a build of it has yet
+ended with every check passing at both levels. Release 1.1 stays the
+signed-off release. The builds so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Commit it began from
+     - Result
+   * - first build, a clean clone, build folder empty
+     - c03d42a
+     - tile (tile_route_6): every sign-off check passed but ``record``
+       (setup +22.7 ps against the recorded +4.5 ps). Top (top_route_17):
+       every sign-off check passed but ``record`` (cell area) and
+       ``levels`` (the tile's report). Own checks: ``check-spares`` failed
+       at the top (reach 35.1 um against 30), ``flat-timing`` failed hold at
+       FF (-1.0 and -2.8 ps), ``check-faults`` stopped on a FIRM spare flop
+       that its channel fault tried to move; every other own check passed
+   * - second build, a clean clone, build folder empty
+     - 050b97d
+     - tile byte for byte the first build's; ``signoff run --release``
+       from the checkout at 8757c47 on this build: SIGNOFF PASS, 28 checks.
+       Top rebuilt from global placement at ab12ea0 (new spare places) and
+       from its ECO at 7052cac (top_route_18, setup -67.6 ps at SS in the
+       flow's final report, stopped) and at 9d76828 (top_route_19)
+
+What each failure changed:
+
+- ``record``: the tile's slack (050b97d) and the top's placement figures
+  (a17f1fe) were recorded from the first build.
+- The top's reach: the places were chosen again on the first build's placed
+  registers (ab12ea0).
+- Flat hold at FF on the stream inputs into the SRAMs: a wider hold session
+  (7052cac) broke setup at SS (top_route_18); delay buffers at the SRAM pins
+  took its place (8757c47, 9d76828).
+- ``check-faults``: the channel faults set the cells that they move PLACED
+  first, and check-spares prints the first ten faults of each item
+  (fce4346).
+
+The last top of the second build (top_route_19, runs/top_route.rst) ended
+with setup -12.8 ps at SS on one endpoint and 14 scan-enable pins over the
+slew limit at FF in the flow's final report, and was stopped before
+sign-off. Release 1.2 is to be built again from an empty build folder at
+its release commit once the top closes.
+
 Release 1.1
 ===========
 

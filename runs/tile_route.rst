@@ -325,7 +325,7 @@ the ECO's first repair (+16.5) and +25.2 ps in the flow's final report
 return chain's select, ``ret_in_valid`` into ``ret_out_im[12]``, as in
 tile_route_5.
 
-.. list-table:: Sign-off, tile_route_6 (SIGNOFF PASS, 27 checks, on the record of 050b97d)
+.. list-table:: Sign-off, tile_route_6 (signoff run --release from the project's checkout at 8757c47 on the second build: SIGNOFF PASS, 28 checks)
    :header-rows: 1
 
    * - Figure
@@ -364,4 +364,7 @@ round of Vt swaps to 1 ps on the flow's own extraction, and sign-off read
 this endpoint 0.3 ps below the flow's figure. The first sign-off run, on
 the record of 1.1, failed only its ``record`` check: setup +22.7 ps lay
 beyond the 17.8 ps band around the recorded +4.5 ps. ``signoff run --only
-slack --record`` renewed the tile's slack figures (commit 050b97d).
+slack --record`` renewed the tile's slack figures (commit 050b97d), and the
+run with ``--release`` then passed every check, ``record`` and ``lock``
+included. The tile's LEF is byte for byte that of releases 1.0 and 1.1
+(``26f44c43``): the spares change no pin.

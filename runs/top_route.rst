@@ -1034,3 +1034,118 @@ as follows (SHA-256, GDS by ``scripts/gds_digest.py``):
 
 ``signoff run --release`` on that tile gave SIGNOFF PASS with 28 checks:
 setup +4.5 ps and hold +2.9 ps, 16.094 mW, the figures of tile_route_5.
+
+top_route_17 (first build of 1.2)
+---------------------------------
+
+The top of the first build of release 1.2: a clean clone at commit c03d42a,
+build folder empty at the start, ``make THREADS=8 SIGNOFF_JOBS=12 signoff``,
+on the tile of tile_route_6. The spare stage placed 21 groups (420 cells) at
+the places chosen on top_route_16's placed registers for a reach of 27 um to
+a group's centre. The placement on the new tile's views differed from
+top_route_16's: setup stood at -21.3 ps on one endpoint after placement
+(+0.1 ps in top_route_16) and +0.1 ps after global routing, and at
++7.8 ps after the ECO's first SS session (+8.0 ps).
+
+Sign-off (signoff 1.6d, from the clone, no lock beside it): SIGNOFF FAIL,
+27 checks passing, ``levels`` and ``record`` failing. ``levels`` failed on
+the tile's report, whose only failure was its own ``record`` (mended in
+050b97d); the top's ``record`` failed on its cell area, 3,486.3 um2 against
+the 3,393.1 um2 recorded for 1.1, beyond the 2% band (renewed in a17f1fe).
+Every other check passed, structure, equiv, rtl, gatesim, crossings, drc and
+lvs among them.
+
+.. list-table:: top_route_17 against top_route_16
+   :header-rows: 1
+
+   * - Figure
+     - top_route_17
+     - top_route_16
+   * - setup slack, func SS / TT / FF (ps)
+     - +5.2 / +139.5 / +200.7
+     - +6.5 / +144.6 / +208.5
+   * - hold slack, both modes, SS / TT / FF (ps)
+     - +13.8 / +7.3 / +1.3
+     - +14.1 / +11.5 / +3.8
+   * - setup slack, shift SS (ps)
+     - +299.4
+     - +298.5
+   * - clock skew, latency at SS, clock slew at TT, port skew (ps)
+     - 46.2, 481.1, 39.6, 25.3
+     - 60.3, 475.3, 32.0, 31.2
+   * - static IR drop, power
+     - 1.62% (11.31 mV), 197.6 mW
+     - 1.61% (11.29 mV), 197.3 mW
+   * - placed cells, utilization
+     - 25,797, 65.8%
+     - 24,900, 65.7%
+
+Two own checks failed on it:
+
+- ``check-spares``: the reach at the top was 35.1 um, from
+  ``m_sg_tdata[34]`` (``drain``, at 255.0, 5.4 um, between the accumulator
+  SRAMs) to group g09, against the plan's 30 um; at placement on release
+  1.1's tile that register had stood within reach. Every other item passed.
+  The places were chosen again on this build's placed registers
+  (commit ab12ea0, doc/plan.rst, section Spare cells).
+- ``flat-timing``: hold at FF -1.0 ps (func, 1 endpoint) and -2.8 ps (shift,
+  7 endpoints), all stream inputs into SRAM write data, the worst
+  ``s_scr_tdata[113]`` into ``u_scr_p0.u_ram``, which the top alone read at
+  +9.3 ps with its extracted wires. Setup at SS (+9.4 ps), skew (66.7 ps) and
+  the tiles' insertion (235.7 ps) passed. The ECO's extra FF session now
+  keeps those paths at 16 ps (commit 7052cac).
+
+The top's tree and checks otherwise held: chain trace and shift of all 20
+chains (1,226 and 1,227 flops in each tile, 700 in each top chain),
+check-spares' other items, and the tile's own checks.
+
+top_route_18
+------------
+
+The second build of 1.2: a clean clone at commit 050b97d, build folder
+empty at the start, ``make THREADS=8 SIGNOFF_JOBS=12 signoff``. Its tile
+came out byte for byte that of the first build (LEF, Liberty views, netlist,
+DEF and database; GDS equal with its dates zeroed; SPEF but for its date).
+During the top's detailed route the run was stopped and the clone brought to
+commit ab12ea0 (the top's spare places chosen again); ``make`` then rebuilt
+the top from its global placement on, the tile's stages being current. Its
+ECO ran at commit 7052cac (the clone brought forward again before the ECO;
+a17f1fe between them only renewed a recorded figure), whose extra FF
+session kept the stream inputs' paths into the SRAMs at 16 ps of hold.
+
+That session added 356 cells and put them on the input stems: ten hold
+buffers in series on ``s_vis_tdata[0]``, ahead of ``u_vis_in``'s header
+logic as well as the SRAM pins. It ran after the SS setup session, and the
+flow's final report read setup -67.6 ps at SS (20 endpoints, TNS -606.9 ps),
+all from ``s_vis_tdata[0]`` into ``u_vis_in.header_error``,
+``u_vis_in.last_index_q`` and ``u_feeder.vis_last_index``; the last round
+of Vt swaps took it from -103.8 ps. The run was stopped before sign-off.
+The session is back to the scan hops alone, and delay buffers now go at the
+SRAM pins themselves (commit 8757c47, ``flow/top/eco_sram_hold.tcl``).
+
+top_route_19
+------------
+
+top_route_18's routed database (the second build of 1.2), its ECO run again
+at commit 9d76828: the scan hops' FF session back at the hops alone, and the
+new step ``flow/top/eco_sram_hold.tcl`` after it. The step timed the shift
+mode at FF on the routed database's extraction, with only the SRAM pins of
+paths from the stream inputs in its hold check, found 432 of them under
+16 ps (worst -7.2 ps) and put 790 ``BUFx2`` delay buffers (regular Vt) at
+those pins in three rounds; legalization moved none more than 3.4 um. Its
+extraction carries no wires for the nets that the earlier repair sessions
+of the same ECO made (712 unrouted nets in the scan hops' session), so it
+read those paths shorter than they are and very likely added more buffers
+than flat timing needs.
+
+The flow's final report then read setup -12.8 ps at SS (one endpoint,
+``s_vis_tdata[0]`` into ``u_vis_in.header_error``) and 14 pins over the
+320 ps slew limit at FF, the scan-enable pins of ``u_feeder``,
+``subgrid_count``, ``tbl_rdata`` and ``pass_count`` registers and two
+repeaters (up to 356.8 ps). The setup path is the one listed among the
+known weaknesses since release 1.1: the input stem of ``s_vis_tdata[0]``
+carries the hold buffers of the ordinary FF sessions (five on the stem
+here), which the SRAM write data needs and the header logic pays for at SS.
+The run was stopped before sign-off, when the session had to end; neither
+flat timing nor sign-off was run on it. The top with spares is therefore
+not closed (README, open list).

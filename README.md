@@ -6,6 +6,8 @@ Vouvray-IDG is an image-domain gridder with station screen correction, built as 
 
 **Release 1.1 is built from commit 5c33105, and it is the signed-off release.** Both levels signed off: `make signoff` in a clean clone (build folder empty at the start, brought to 5c33105 before the top's ECO) gave SIGNOFF PASS for `idg_tile` and `idg_top` and every own check passed, and `signoff run --release` from the project's checkout at 5c33105 on that build gave SIGNOFF PASS for both (28 and 30 checks). Its floorplan corrects the channels of 1.0: the tile rows are 8.088 um apart, and hard blockages keep every cell but the clock spine's buffers (each against a well tie of its own) out of every channel, which `make check-channels` measures on the final database. The tile is that of release 1.0: its LEF, Liberty views, netlist and DEF are byte for byte the same, and its GDS differs only in the dates of writing. The RTL is frozen (doc/plan.rst, section RTL freeze).
 
+**Release 1.2, with spare cells for a metal-only fix, is in progress and not released.** Both levels carry groups of spare gates, flops and ties (doc/plan.rst, section Spare cells), inserted after global placement by `flow/spares.tcl` and checked on the final databases by `make check-spares`; `make LEVEL-metal-eco` maps a patch onto them with only the metal layers changing. The tile of 1.2 (tile_route_6, built from empty folders at c03d42a and again at 050b97d, byte for byte the same) signs off: `signoff run --release` gave SIGNOFF PASS with 28 checks, and its metal-only ECO trial passed sign-off's `frozen`, `equiv`, `routing`, `drc`, `lvs` and `slack` checks. The top is not yet closed with spares: its first build (top_route_17) passed every sign-off check but `record` and `levels`, and missed the plan's spare reach (35.1 um against 30) and flat hold at FF (-2.8 ps). The places were chosen again, and delay buffers at the SRAM pins were added for flat hold; the top built on both (top_route_19) ended with setup -12.8 ps at SS and scan-enable slew over the limit at FF in the flow's own report and was not signed off (`runs/release.rst`, Release 1.2).
+
 **Release 1.0 is commit 09a247f.** It signed off at both levels with `--release`, but its channel between the tile rows is 10.78 um wide, against the specification's 10 um, and holds cells of `post` and the return bus. No own check measured the channels then; release 1.1 corrects both.
 
 ## Targets and results
@@ -36,6 +38,7 @@ Figures come from the release run of 1.1: `make signoff` with the runs tile_rout
 | Channels between tiles | at most 10 um, plain | 2.232 um in the rows, 8.088 um between them; no cell in them but 10 clock spine buffers and 98 well ties (release 1.0: 10.78 um between the rows, with cells of `post` and the return bus in it) | check-channels |
 | Die outline | fixed at RTL freeze | tile 66.888 x 66.984 um, top 327.402 x 250.830 um | floorplan |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, with `--release` | release run |
+| Spare cells (1.2, not released) | about 1 to 2% of each level's cells; reach about 15 um in the tile, 30 um at the top | tile: 320 cells in 16 groups, 1.59% of 20,126, reach 17.1 um against the plan's 18 um (tile_route_6, commit c03d42a); top: 420 cells in 21 groups, 1.63% of 25,797, reach 35.1 um against 30 um in top_route_17 (c03d42a), places chosen again since | check-spares |
 
 The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,346 cells, and one lane to 9,085, so `LANES` stays at 2, which is also the only choice that meets the throughput. The design is not padded to the estimate.
 
@@ -43,7 +46,13 @@ The cell estimate of 25,000 a tile was not reached: two lanes synthesize to 17,3
 
 Closed: the specification (`doc/`), the bit-exact reference model (`model/`), the RTL (frozen), the self-checking testbenches (twelve runs at the top, eight at the tile), the constraints of both levels in both modes, scan with stitched chains, the flow to GDS and views at both levels, sign-off at both levels, flat timing, the own checks listed below, the hand-off views (`make handoff`) and the integration notes (`doc/integration.rst`).
 
+Closed for release 1.2 (not yet released): the spare cell plan, the spare stage at both levels, `make check-spares` (in `make signoff`, with two broken inputs in `make check-faults`), the metal-only ECO stage with its sign-off variant (`signoff/LEVEL.metal.toml`, `[frozen]` keeping base layers, pins, pin order and outline), and the tile with spares (SIGNOFF PASS with `--release`) and its metal-only trial (`runs/metal_eco.rst`). The top's metal-only trial, on the top of the first build of 1.2 (top_route_17), also passed `frozen`, `equiv`, `routing`, `drc`, `lvs` and `slack` (setup +2.8 ps, hold +2.8 ps).
+
 Open, or known weaknesses:
+- Release 1.2 is not released. The top with spares has not yet passed `make signoff` with every own check. top_route_19 (new spare places, 790 delay buffers at the SRAM pins from `flow/top/eco_sram_hold.tcl`) missed setup at SS by 12.8 ps on `s_vis_tdata[0]` into `u_vis_in.header_error` and left 14 scan-enable pins at up to 356.8 ps of slew at FF, in the flow's report; the SRAM step read its paths without the wires of nets that the same ECO had made, so it very likely added more buffers than needed. The release run is to be made again from an empty build folder at its release commit once the top closes.
+- The metal-only ECO trial of the top ran on top_route_17's database, whose spare places were later replaced; it has to be made again on the released top.
+- A metal-only ECO lays every signal wire of the block again (the router cannot add a net to a routed block), so every metal and via mask changes, not only those of the touched nets: 7,620 of the tile's 20,066 nets came out rerouted in its trial.
+- In the tile of 1.2, hold at FF is +0.7 ps (+2.9 ps in 1.1), on the return chain input `ret_in_re[13]`; the ECO repairs hold to 3 ps and its last round of Vt swaps to 1 ps on the flow's extraction.
 - Flat hold at FF is thin on the stream inputs into the SRAM write data: +1.5 ps (func) and +1.9 ps (shift) in release 1.1, -4.8 and -4.2 ps in top_route_15, whose placement differed. The ports are budgeted from the register nearest the mean clock arrival; across the flat design that is a tile register, earlier than the `post` register that the top alone takes (260.5 ps at FF and 497.3 ps at SS against 506.9 ps at SS), so input paths lose that difference of hold in flat timing, and the top's own hold repair does not see it. The top's sign-off holds the same paths with more margin.
 - `s_vis_tdata[2]` into `u_vis_in.header_error` shares its input stem with hold-repaired loads (five hold buffers, 88.6 ps at SS in top_route_15) and held +8.3 ps in top_route_14 but missed by 8.1 ps in top_route_15; in release 1.1 the worst setup at SS is another path (+6.5 ps). The hold sessions run one corner at a time and do not see SS setup.
 - The tile's Liberty view gives scalar setup and hold constraints on its inputs, so a slow edge at a tile pin costs more inside the tile than the top alone sees; flat timing is where the scan wires between the tiles are judged (top_route_14: -4.2 ps; release 1.1: +100.0 ps on that pin after the ECO's BUFx12f scan buffers).
