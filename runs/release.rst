@@ -40,7 +40,9 @@ What each failure changed:
   took its place (8757c47, 9d76828).
 - ``check-faults``: the channel faults set the cells that they move PLACED
   first, and check-spares prints the first ten faults of each item
-  (fce4346).
+  (fce4346). ``make check-faults`` at 901058f on the second build's
+  databases (tile_route_6, top_route_19): every check, both spare faults
+  included, failed on its broken input with the line that names it.
 
 The last top of the second build (top_route_19, runs/top_route.rst) ended
 with setup -12.8 ps at SS on one endpoint and 14 scan-enable pins over the
