@@ -59,11 +59,13 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 # and-or-invert and or-and-invert gates, XOR and XNOR, AO22 as the 2:1 mux
 # (the kit has no mux cell), two scan flops like the design's own and a tie
 # cell of each kind, all in low Vt; and the tie cell that holds every spare
-# input. Each level gives the places.
+# input. Each level gives the places. The spare groups are built only with
+# SPARES=1: release 1.2 carries none (README, section Releases).
+SPARES ?=
 SPARE_CELLS := $(foreach cell,inv_a:INVx2 inv_b:INVx4 buf_a:BUFx2 buf_b:BUFx4 nand2:NAND2x1 \
   nor2:NOR2x1 and2:AND2x2 or2:OR2x2 aoi21:AOI21x1 oai21:OAI21x1 aoi22:AOI22x1 oai22:OAI22x1 \
   xor2:XOR2x1 xnor2:XNOR2x1 mux2:AO22x1 flop_a:SDFHx1 flop_b:SDFHx1 tiehi:TIEHIx1 tielo:TIELOx1,$(cell)_ASAP7_75t_L)
-SPARE_SETTINGS := SPARE_CELLS="$(SPARE_CELLS)" SPARE_HOLD=TIELOx1_ASAP7_75t_L SPARE_ROWS=4
+SPARE_SETTINGS = $(if $(SPARES),SPARE_CELLS="$(SPARE_CELLS)" SPARE_HOLD=TIELOx1_ASAP7_75t_L SPARE_ROWS=4)
 
 PLATFORM_SETTINGS := $(VT_FLAVOURS) $(LIBS_SS) $(LIBS_FF) $(LIBS_TT) $(CELL_LEFS) $(DONT_USE) $(TAP_CELL) $(TAP_DISTANCE) $(MACRO_ROW_HALO)
 
@@ -313,7 +315,7 @@ ci-tile: idg_tile-check
 signoff: $(foreach level,$(LEVELS),$(level)-gds $(level)-views)
 	$(MAKE) signoff-run
 
-OWN_CHECKS ?= flat-timing check-floorplan check-slvt check-chain-pins check-channels check-spares check-scan-tile check-scan-top check-reset-x check-faults handoff-files handoff-faults
+OWN_CHECKS ?= flat-timing check-floorplan check-slvt check-chain-pins check-channels $(if $(SPARES),check-spares) check-scan-tile check-scan-top check-reset-x check-faults handoff-files handoff-faults
 
 signoff-run:
 	@status=0; \
@@ -372,7 +374,7 @@ CHECK_TOOLS := OPENROAD=$(OPENROAD) PLATFORM_DIR=$(PLATFORM_DIR)
 CHECK_OPENROAD := $(OPENROAD) -exit -no_init -no_splash -threads 1
 
 .PHONY: check-own check-floorplan check-scan check-scan-tile check-scan-top check-reset-x check-slvt check-chain-pins check-channels check-spares check-faults
-check-own: check-floorplan check-reset-x check-slvt check-chain-pins check-channels check-spares check-scan
+check-own: check-floorplan check-reset-x check-slvt check-chain-pins check-channels $(if $(SPARES),check-spares) check-scan
 
 # Starting utilization, pin sides and the south-edge order, and the placed
 # gates in each mode, on the placed databases of the same build.
@@ -475,10 +477,10 @@ check-faults:
 	CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/channels.odb $(CHECK_OPENROAD) scripts/check_channels_fault.tcl
 	$(call expect_fail,channel_width,CHECK_DB=$(FAULTS_DIR)/channels.odb $(CHANNEL_SETTINGS) CHANNEL_REPORT_DIR=$(FAULTS_DIR) $(CHECK_OPENROAD) scripts/check_channels.tcl,^FAIL channel_width +rows 1 and 2)
 	$(call expect_fail,channel_cells,CHECK_DB=$(FAULTS_DIR)/channels.odb $(CHANNEL_SETTINGS) CHANNEL_REPORT_DIR=$(FAULTS_DIR) $(CHECK_OPENROAD) scripts/check_channels.tcl,^FAIL channel_cell +[^ ]+ +SDFH)
-	CHECK_DB=$(CHECK_TILE_DB) FAULT_DB=$(FAULTS_DIR)/spares_input.odb FAULT_KIND=input $(CHECK_OPENROAD) scripts/check_spares_fault.tcl
-	$(call expect_fail,spares_input,CHECK_DB=$(FAULTS_DIR)/spares_input.odb SPARE_REF_DB=$(BUILD)/idg_tile/3_1_place_gp.odb SPARE_REPORT=$(FAULTS_DIR)/spares_input.txt $(SPARE_CHECK) $(SPARE_CHECK_idg_tile) $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL connection +spare_g00_nand2/A)
-	CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/spares_channel.odb FAULT_KIND=channel $(CHECK_OPENROAD) scripts/check_spares_fault.tcl
-	$(call expect_fail,spares_channel,CHECK_DB=$(FAULTS_DIR)/spares_channel.odb SPARE_REF_DB=$(BUILD)/idg_top/3_1_place_gp.odb SPARE_REPORT=$(FAULTS_DIR)/spares_channel.txt $(SPARE_CHECK) $(SPARE_CHECK_idg_top) $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL place +spare_g00_.*overlaps (hard blockage|the tiles))
+	$(if $(SPARES),CHECK_DB=$(CHECK_TILE_DB) FAULT_DB=$(FAULTS_DIR)/spares_input.odb FAULT_KIND=input $(CHECK_OPENROAD) scripts/check_spares_fault.tcl)
+	$(if $(SPARES),$(call expect_fail,spares_input,CHECK_DB=$(FAULTS_DIR)/spares_input.odb SPARE_REF_DB=$(BUILD)/idg_tile/3_1_place_gp.odb SPARE_REPORT=$(FAULTS_DIR)/spares_input.txt $(SPARE_CHECK) $(SPARE_CHECK_idg_tile) $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL connection +spare_g00_nand2/A))
+	$(if $(SPARES),CHECK_DB=$(CHECK_TOP_DB) FAULT_DB=$(FAULTS_DIR)/spares_channel.odb FAULT_KIND=channel $(CHECK_OPENROAD) scripts/check_spares_fault.tcl)
+	$(if $(SPARES),$(call expect_fail,spares_channel,CHECK_DB=$(FAULTS_DIR)/spares_channel.odb SPARE_REF_DB=$(BUILD)/idg_top/3_1_place_gp.odb SPARE_REPORT=$(FAULTS_DIR)/spares_channel.txt $(SPARE_CHECK) $(SPARE_CHECK_idg_top) $(CHECK_OPENROAD) scripts/check_spares.tcl,^FAIL place +spare_g00_.*overlaps (hard blockage|the tiles)))
 	sed '/m_sg_tlast <= 1.b0;/d' rtl/drain.sv > $(FAULTS_DIR)/drain.sv
 	! cmp -s rtl/drain.sv $(FAULTS_DIR)/drain.sv
 	$(call expect_fail,reset_x,RESET_X_OUT=$(FAULTS_DIR)/reset_x $(CHECK_TOOLS) scripts/reset_x.sh idg_top $(RESET_X_FAULT_RTL),^FAIL idg_top m_sg_tlast)

@@ -25,9 +25,9 @@ idg_tile_FLOORPLAN := UTILIZATION=0.58 FLOORPLAN_TCL=flow/tile/floorplan.tcl \
 # GLOBAL PLACEMENT
 # Scan flops, taps and timing buffers take the cells from 58% to about 68% of
 # the core, so the target density sits just above that.
-# Spare groups stand on a grid of four by four over the core
+# With SPARES=1, spare groups stand on a grid of four by four over the core
 # (doc/plan.rst, section Spare cells).
-idg_tile_GLOBAL_PLACE := PLACE_DENSITY=0.70 SCAN_STRIP_WIDTH=5 $(SPARE_SETTINGS) SPARE_GRID="4 4"
+idg_tile_GLOBAL_PLACE = PLACE_DENSITY=0.70 SCAN_STRIP_WIDTH=5 $(if $(SPARES),$(SPARE_SETTINGS) SPARE_GRID="4 4")
 
 # PLACEMENT
 idg_tile_PLACE := SETUP_MARGIN=20

@@ -49,7 +49,7 @@ idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl KEEPOUT_TCL=flow/top/c
 # GLOBAL PLACEMENT
 # The top's cells fill a small part of the free area. A density of 0.6
 # keeps each unit packed beside the SRAMs and tile pins that it serves.
-# Spare groups stand where scripts/spare_places.py put them for a reach of
+# With SPARES=1, spare groups stand where scripts/spare_places.py put them for a reach of
 # 25 um to a group's centre, from the registers of the placed database of
 # release 1.2's first build, whose places, chosen on top_route_16's
 # registers for 27 um, left one register 35.1 um from its nearest group
@@ -59,7 +59,7 @@ idg_top_FLOORPLAN := FLOORPLAN_TCL=flow/top/floorplan.tcl KEEPOUT_TCL=flow/top/c
 idg_top_SPARE_PLACES := 222.6,52.9 31.6,100.4 162.6,92.6 37.6,187.9 283.6,13.8 70.6,89.1 \
   35.6,54.8 217.6,90.5 222.6,9.7 159.6,40.2 136.6,89.4 245.6,89.4 3.6,98.0 188.6,85.3 \
   279.6,71.8 102.6,71.6 163.6,43.7 39.6,98.3 320.6,155.2 250.6,2.7 225.6,50.5
-idg_top_GLOBAL_PLACE := PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5 $(SPARE_SETTINGS) SPARE_PLACES="$(idg_top_SPARE_PLACES)"
+idg_top_GLOBAL_PLACE = PLACE_DENSITY=0.60 SCAN_STRIP_WIDTH=5 $(if $(SPARES),$(SPARE_SETTINGS) SPARE_PLACES="$(idg_top_SPARE_PLACES)")
 
 # PLACEMENT
 # The U-turn between u_tile3 and u_tile4 spans up to two tile heights and
@@ -129,15 +129,10 @@ idg_top_ECO_SCAN_HOLD_MARGIN := 10
 # input of u_tile2 by 4.2 ps behind a BUFx4 (top_route_14). Each one weaker
 # than a BUFx12f is resized to it before the second route.
 idg_top_ECO_SCAN_BUFFER := BUFx12f_ASAP7_75t_L
-# Paths from the stream inputs into the SRAM write data held about 3 ps at
-# FF in the top alone and read 12 ps lower in flat timing (top_route_17:
-# -2.8 ps), which budgets the ports from the tile registers nearest the mean
-# clock arrival. Adding them to the scan hops' session at 16 ps
-# (top_route_18) put hold buffers on the input stems ahead of the stream
-# header logic, and setup then missed by 67.6 ps at SS. Delay buffers go at
-# the SRAM pins instead, one pin a buffer, until each holds 16 ps at FF.
-idg_top_ECO_SRAM_HOLD_MARGIN := 16
-idg_top_ECO_SRAM_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+# flow/top/eco_sram_hold.tcl (delay buffers at the SRAM pins that the stream
+# inputs reach, NAME_ECO_SRAM_HOLD_MARGIN and NAME_ECO_SRAM_HOLD_BUFFER) was
+# written for the top with spare groups and is not set here: release 1.2's
+# top has no spares and builds as release 1.1's did (runs/top_route.rst).
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
