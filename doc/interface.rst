@@ -355,6 +355,8 @@ A bank is *full* when its pass has been completely written, zero fill
 included. It is *freed* when the last sum of the pass that used it has been
 added into the accumulators. Each ingress writes a new pass into its bank
 ``P`` only when that bank is free, and holds ``tready`` low while it waits.
+Otherwise ``tready`` is high: it is low only in reset, during a zero fill and
+while the ingress waits for a free bank.
 
 Pass sequence
 -------------
@@ -499,7 +501,7 @@ stations ``p`` and ``q`` at pixel ``i``::
     N4   acc   = y32                 in a first pass
          acc   = sat32(acc + y32)    in later passes
 
-Each of N1 to N4 can be reached. N1 saturates with about 128 or more
+Each of N1 to N4 can be reached. N1 saturates with about 182 or more
 full-scale visibilities in phase, N2 with screens such as (-32768, -32768), N3
 with ``r`` near full scale and ``|g16|`` near its limit, and N4 after two
 saturated passes.
@@ -667,7 +669,9 @@ Access rules
   when no strobe is set.
 - The slave handles one transaction at a time. A write is pending once both
   its address and its data are valid. When a write and a read are pending
-  together, the write is served first, so the read returns the written value.
+  together, the slave chooses at the edge where it raises its ready, one edge
+  before the handshake. A write that is pending at that edge is served before
+  a read, so the read returns the written value.
 
 Clocks
 ======
@@ -681,8 +685,9 @@ AXI4-Lite clock
 The AXI4-Lite slave runs on ``axil_clk``, which ``clock_div`` derives from
 ``clk`` with a clock gate. The chip's clock controller drives ``axil_phase``
 high in each ``clk`` cycle that starts at a rising edge of the master's clock
-and low in the others, so the master's clock is ``axil_phase`` as seen on
-``clk``. ``clock_div`` registers the pin and opens the gate for the next
+and low in the others. The master's clock is ``clk``/2, so ``axil_phase``
+alternates between 1 and 0 while the host uses the port or applies
+``axil_rst_n``. It may stay low only while the port is idle. ``clock_div`` registers the pin and opens the gate for the next
 ``clk`` edge, never for two edges in a row. The internal clock therefore rises
 on the master's own rising edges, from the second one on.
 
@@ -693,8 +698,8 @@ on the master's own rising edges, from the second one on.
     axil_phase          1      0      1      0      1      0    (value in the cycle from each edge)
     axil_clk                          rise          rise
 
-- With ``axil_phase`` held high, ``axil_clk`` runs at 562.5 MHz, half of
-  ``clk``, which is its maximum whatever the pin does.
+- ``axil_clk`` runs at 562.5 MHz, half of ``clk``, at most, whatever the pin
+  does.
 - With ``axil_phase`` held low, ``axil_clk`` stops and the AXI4-Lite slave
   freezes. The core keeps running.
 - ``axil_clk`` is high for half a ``clk`` cycle (444.5 ps) in each 1,778 ps
@@ -743,9 +748,11 @@ and ``s_axil_rvalid`` are low while the AXI4-Lite slave is in reset.
    * - ``axil_rst_n``
      - The AXI4-Lite slave returns to idle and ``CTRL.run`` clears, so no new
        pass starts and the pass in progress finishes. A transaction in
-       progress is dropped, so the master must be reset with the slave. An
-       ``NTERM`` access that the arbiter has already taken completes
-       atomically, and one that it has not taken is dropped.
+       progress is dropped, so the master must be reset with the slave. A
+       write that the master was offering when the pin fell may still be
+       carried out. An ``NTERM`` write that the reset cuts leaves the word
+       with its old or its new value, whole, even with ``CTRL.run`` set, so
+       the host writes the word again.
      - 4 ``axil_clk`` cycles (8 ``clk`` cycles) with ``axil_phase`` toggling
 
 The lengths are set by what each reset must reach.
@@ -820,8 +827,11 @@ Where requests meet
      - A core reset that cuts an access leaves the word with its old or its
        new value and the access answers SLVERR, so the host writes the word
        again. An access that completed before the core entered reset answers
-       OKAY. An AXI4-Lite reset drops the response, and the access completes
-       atomically if the arbiter had taken it.
+       OKAY. An AXI4-Lite reset drops the response. A write that the master
+       was offering when the pin fell may still be carried out. An ``NTERM``
+       write that the reset cuts leaves the word with its old or its new
+       value, whole, even with ``CTRL.run`` set, so the host writes the word
+       again.
    * - ``PASS_COUNT``, ``SUBGRID_COUNT``, ``STATUS``
      - host read while the core updates the register
      - The read returns all 32 bits as they were at one ``clk`` edge between
@@ -835,7 +845,9 @@ Where requests meet
        1. The write takes effect at the ``axil_clk`` edge that completes it.
    * - AXI4-Lite slave
      - write and read pending together
-     - The write is served first.
+     - The slave chooses at the edge where it raises its ready, one edge
+       before the handshake. A write that is pending at that edge is served
+       before a read, so the read returns the written value.
 
 Stream errors
 =============

@@ -57,7 +57,9 @@ idg_tile_IMAGE_RESOLUTION := 0.2
 
 # CLOCK TREE
 # A BUFx12 root and BUFx4 to BUFx12 branches, with M5 wire estimates. Hold is
-# repaired with 10 ps of margin, because the chain inputs carry a -40 ps
-# minimum delay for the skew between tiles.
+# repaired with 10 ps of margin here, 5 ps after global routing and 3 ps in
+# the ECO, because each step's wire estimate is rougher than the next one's.
+# The skew between tiles lies in the chain pins' minimum delays (-10 ps in,
+# -30 ps out), not in these margins.
 idg_tile_CTS := CTS_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" SETUP_MARGIN=20 HOLD_MARGIN=10
