@@ -68,7 +68,6 @@ module axil_regs (
   logic        read_response;
   logic        request_write;
   logic [9:0]  request_word;   // byte address bits 11:2
-  logic        request_misaligned;
   logic [31:0] request_data;
   logic [3:0]  request_strb;
 
@@ -77,11 +76,10 @@ module axil_regs (
   logic        register_hit;
   logic [31:0] register_value;
 
-  // misaligned addresses are unmapped
-  assign table_access = request_word[9] && !request_misaligned;
+  assign table_access = request_word[9];
 
   always_comb begin
-    register_hit = !request_word[9] && !request_misaligned;
+    register_hit = !request_word[9];
     register_value = '0;
     case (request_word[8:0])
       WORD_ID:            register_value = ID_VALUE;
@@ -207,14 +205,12 @@ module axil_regs (
     if (state == WRITE_ACCEPT) begin
       request_write <= 1'b1;
       request_word <= s_axil_awaddr[11:2];
-      request_misaligned <= |s_axil_awaddr[1:0];
       request_data <= s_axil_wdata;
       request_strb <= s_axil_wstrb;
     end
     if (state == READ_ACCEPT) begin
       request_write <= 1'b0;
       request_word <= s_axil_araddr[11:2];
-      request_misaligned <= |s_axil_araddr[1:0];
     end
   end
 

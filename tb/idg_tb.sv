@@ -1199,6 +1199,41 @@ module idg_tb;
     wait_core_ready("after the core reset");
   endtask
 
+  // Accesses with address bits 1:0 set
+  task automatic test_address_bits();
+    logic [31:0] table_value;
+    logic [31:0] pair_value;
+    logic [15:0] odd_value;
+
+    bring_up();
+    table_value = $urandom;
+    pair_value = $urandom;
+    odd_value = 16'($urandom);
+    expect_write(ADDR_NTERM + 12'h1C, table_value, 4'hF, OKAY, "NTERM[7]");
+    expect_write(ADDR_NTERM, pair_value, 4'hF, OKAY, "NTERM[0]");
+
+    stage = "register accesses with address bits 1:0 set";
+    expect_read(12'h001, ID_VALUE, "ID at 0x001");
+    expect_write(12'h006, 32'h1, 4'h1, OKAY, "CTRL at 0x006");
+    expect_read(ADDR_CTRL, 1, "CTRL after a write at 0x006");
+    expect_write(12'h007, 32'h0, 4'h1, OKAY, "CTRL at 0x007");
+    expect_read(12'h005, 0, "CTRL at 0x005");
+
+    stage = "n-term accesses with address bits 1:0 set";
+    expect_read(12'h81E, table_value, "NTERM[7] at 0x81E");
+    expect_write(12'h802, {odd_value, 16'($urandom)}, 4'hC, OKAY, "odd pixel of NTERM[0] at 0x802");
+    expect_read(ADDR_NTERM, {odd_value, pair_value[15:0]}, "NTERM[0] after a store at 0x802");
+    expect_read(12'h803, {odd_value, pair_value[15:0]}, "NTERM[0] at 0x803");
+    expect_read(ADDR_NTERM + 12'h1C, table_value, "NTERM[7] after a store at 0x802");
+
+    stage = "unmapped addresses with bits 1:0 set";
+    expect_write(12'h01B, 32'hFFFF_FFFF, 4'hF, SLVERR, "unmapped write at 0x01B");
+    expect_read_error(12'h01B, "unmapped read at 0x01B");
+    expect_read_error(12'h7FF, "unmapped read at 0x7FF");
+    expect_read(ADDR_CTRL, 0, "CTRL after unmapped accesses");
+    expect_read(ADDR_STATUS, 0, "STATUS at the end");
+  endtask
+
   // TEST SELECTION
   initial begin
     int seed;
@@ -1248,8 +1283,13 @@ module idg_tb;
         watchdog_cycles = 60000;
         test_axil_phase();
       end
+      "address_bits": begin
+        watchdog_cycles = 20000;
+        test_address_bits();
+      end
       "registers": begin
         watchdog_cycles = 60000;
+        test_address_bits();
         test_registers();
       end
       default: fail($sformatf("unknown test '%s'", test_name));
