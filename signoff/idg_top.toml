@@ -105,5 +105,10 @@ reason = "the register file answers only OKAY (00) and SLVERR (10), so bit 0 of 
 
 [[allow]]
 what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the register file ignores address bits 1:0 (Vouvray-IDG interface, section Registers)"
+
+[[allow]]
+what = "unread_input"
 names = ["s_vis_tdata[100]", "s_vis_tdata[101]", "s_vis_tdata[102]", "s_vis_tdata[103]", "s_vis_tdata[104]", "s_vis_tdata[105]", "s_vis_tdata[106]", "s_vis_tdata[107]", "s_vis_tdata[108]", "s_vis_tdata[109]", "s_vis_tdata[110]", "s_vis_tdata[111]", "s_vis_tdata[112]", "s_vis_tdata[113]", "s_vis_tdata[114]", "s_vis_tdata[115]", "s_vis_tdata[116]", "s_vis_tdata[117]", "s_vis_tdata[118]", "s_vis_tdata[119]", "s_vis_tdata[120]", "s_vis_tdata[121]", "s_vis_tdata[122]", "s_vis_tdata[123]", "s_vis_tdata[124]", "s_vis_tdata[125]", "s_vis_tdata[126]", "s_vis_tdata[127]", "s_vis_tdata[80]", "s_vis_tdata[81]", "s_vis_tdata[82]", "s_vis_tdata[83]", "s_vis_tdata[84]", "s_vis_tdata[85]", "s_vis_tdata[86]", "s_vis_tdata[87]", "s_vis_tdata[88]", "s_vis_tdata[89]", "s_vis_tdata[90]", "s_vis_tdata[91]", "s_vis_tdata[92]", "s_vis_tdata[93]", "s_vis_tdata[94]", "s_vis_tdata[95]", "s_vis_tdata[96]", "s_vis_tdata[97]", "s_vis_tdata[98]", "s_vis_tdata[99]"]
 reason = "a visibility beat carries 80 bits and ignores tdata[127:80] (Vouvray-IDG interface, section Visibility stream)"
