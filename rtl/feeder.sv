@@ -104,15 +104,18 @@ module feeder (
 
   // RETURN SPACING
   // The sums of a group leave T7 as a burst of 16, so the final beats of
-  // two groups must be 16 cycles apart or the bursts would mix. Within a
-  // pass the group length covers this, but a short pass after a long one
-  // would end its group 0 too soon, so its first beat waits.
+  // two groups must be 16 cycles apart or the bursts would mix. A burst
+  // also reads its accumulator words 0, 2, ..., 14 cycles after its first
+  // sum and writes them 5, 7, ..., 19 cycles after, so a spacing of 17 or
+  // 19 would put reads on writes and waits one cycle more. Within a pass
+  // the group length covers this, but a short pass after a long one would
+  // end its group 0 too soon, so its first beat waits.
   logic [8:0] spacing;
   logic       spacing_clear;
   logic       final_beat;
 
   assign spacing = 9'(spacing_q) + 9'(last_index_q);
-  assign spacing_clear = spacing >= 9'd16;
+  assign spacing_clear = (spacing >= 9'd20) | ((spacing >= 9'd16) & ~spacing[0]);
   assign final_beat = issue & (beat_q == last_index_q);
 
   always_ff @(posedge clk) begin

@@ -544,7 +544,9 @@ module post (
 
   // ACCUMULATOR PORT
   // Reads leave stage 5 on even pixels and writes leave stage 9 on odd
-  // ones. Pairs arrive back to back, so the two never meet in one cycle.
+  // ones. Within a burst the pairs arrive back to back, and the feeder never
+  // starts a burst 17 or 19 cycles after the one before, so the two never
+  // meet in one cycle.
   assign acc_enable = acc_read | acc_write;
   assign acc_write = valid9;
   assign acc_bank = acc_write ? pixel9[9] : pixel5[9];
