@@ -65,7 +65,7 @@ module feeder (
   logic [7:0] beat_q;
   logic [7:0] last_index_q;
   logic [7:0] span_q;            // group length minus one
-  logic       first_q;
+  logic       after_last_q;      // the pass before this one had last
   logic       last_q;
   logic [1:0] bank_busy_q;
   logic       preamble_q;
@@ -90,10 +90,12 @@ module feeder (
   assign launch = (start_from_idle & start_ready & ~preamble_q) | preamble_end;
 
   // DRAIN INTERLOCK
-  // A first pass overwrites the accumulators, so group g waits until the
-  // drain has read group g of the previous subgrid. The counters wrap, and
-  // the difference is signed because the drain can pass the base once it
-  // reads groups of a single-pass subgrid.
+  // A pass after a last pass writes over the subgrid just released, with or
+  // without first, so its group g waits until the drain has read group g of
+  // that subgrid. The passes after it stay behind the drain too, so at most
+  // 64 groups are unread and neither this difference nor the drain's counts
+  // can wrap. The difference is signed because the drain can pass the base
+  // once it reads groups of a single-pass subgrid.
   logic [7:0] outstanding;
   logic       group_clear;
   logic       hold;
@@ -127,7 +129,7 @@ module feeder (
       spacing_q <= spacing_q + 5'd1;
   end
 
-  assign hold = (beat_q == 8'd0) & ((first_q & ~group_clear) | ~spacing_clear);
+  assign hold = (beat_q == 8'd0) & ((after_last_q & ~group_clear) | ~spacing_clear);
   assign issue = (mode_q == PASS) & ~hold;
   assign pass_end = issue & (&group_q) & (beat_q == span_q);
 
@@ -149,7 +151,7 @@ module feeder (
       beat_q <= 8'd0;
       last_index_q <= 8'd0;
       span_q <= 8'd31;
-      first_q <= 1'b0;
+      after_last_q <= 1'b0;
       last_q <= 1'b0;
       base_q <= 8'd0;
     end else begin
@@ -161,7 +163,7 @@ module feeder (
         beat_q <= 8'd0;
         last_index_q <= new_last_index;
         span_q <= new_span;
-        first_q <= vis_first[next_parity_q];
+        after_last_q <= last_q;
         last_q <= vis_last[next_parity_q];
         base_q <= issued_groups_q;
       end else if (enter_preamble) begin
