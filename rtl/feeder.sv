@@ -82,12 +82,19 @@ module feeder (
   logic preamble_end;
   logic launch;
   logic enter_preamble;
+  logic run_edge;
+  logic preamble_pending;
+
+  // The run edge counts as pending in its own cycle, because a pass can
+  // start at the edge where run first reads 1.
+  assign run_edge = run & ~run_q;
+  assign preamble_pending = preamble_q | run_edge;
 
   assign start_ready = run & vis_full[next_parity_q] & scr_full[next_parity_q] & ~bank_busy_q[next_parity_q] & ~access_q;
   assign start_from_idle = (mode_q == IDLE) | pass_end;
   assign preamble_end = (mode_q == PREAMBLE) & (step_q == 5'd17);
-  assign enter_preamble = start_from_idle & start_ready & preamble_q;
-  assign launch = (start_from_idle & start_ready & ~preamble_q) | preamble_end;
+  assign enter_preamble = start_from_idle & start_ready & preamble_pending;
+  assign launch = (start_from_idle & start_ready & ~preamble_pending) | preamble_end;
 
   // DRAIN INTERLOCK
   // A pass after a last pass writes over the subgrid just released, with or
@@ -201,10 +208,10 @@ module feeder (
       if (issue & last_q & (beat_q == 8'd0))
         issued_groups_q <= issued_groups_q + 8'd1;
       run_q <= run;
-      if ((run & ~run_q) | (access_q & tbl_write))
-        preamble_q <= 1'b1;
-      else if (enter_preamble)
+      if (enter_preamble)
         preamble_q <= 1'b0;
+      else if (run_edge | (access_q & tbl_write))
+        preamble_q <= 1'b1;
     end
   end
 
