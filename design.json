@@ -53,17 +53,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=counts +seed=1",
-      "+test=saturate +seed=2",
-      "+test=errors +seed=3",
+      "+test=counts,saturate +seed=1",
+      "+test=errors,errors_stream +seed=3",
       "+test=backpressure +seed=4",
       "+test=reset_core +seed=5",
       "+test=reset_axil +seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2",
       "+test=nterm +seed=8",
-      "+test=axil_phase +seed=9",
-      "+test=registers +seed=10",
-      "+test=errors_stream +seed=11"
+      "+test=registers,axil_phase +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

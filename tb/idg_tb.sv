@@ -262,7 +262,7 @@ module idg_tb;
     if (cycle == 6)
       checks_enabled = 1;
     if (cycle > watchdog_cycles && !stopping) begin
-      fail($sformatf("watchdog after %0d cycles in stage '%s'", watchdog_cycles, stage));
+      fail($sformatf("watchdog at cycle %0d in stage '%s'", watchdog_cycles, stage));
       stopping = 1;
     end
   endfunction
@@ -396,6 +396,26 @@ module idg_tb;
     u_vis.restart(vis_start[first_pass], vis_end[end_pass - 1]);
     u_scr.restart(scr_start[first_pass], scr_end[end_pass - 1]);
     u_sg.restart(subgrids_before[first_pass] * BEATS_PER_SUBGRID, subgrids_before[end_pass] * BEATS_PER_SUBGRID);
+  endfunction
+
+  // Clears what a test leaves in the bench, so that the next test of the same run starts afresh.
+  function automatic void clear_bench();
+    vis_start.delete();
+    vis_end.delete();
+    scr_start.delete();
+    scr_end.delete();
+    pass_last.delete();
+    pass_vis_error.delete();
+    pass_scr_error.delete();
+    subgrids_before.delete();
+    u_vis.restart(0, 0);
+    u_scr.restart(0, 0);
+    u_sg.restart(0, 0);
+    u_vis.gap_percent = 0;
+    u_scr.gap_percent = 0;
+    u_sg.ready_high();
+    u_axil.ready_percent = 100;
+    phase_mode = PHASE_NORMAL;
   endfunction
 
   function automatic bit streams_done();
@@ -1200,60 +1220,82 @@ module idg_tb;
   endtask
 
   // TEST SELECTION
-  initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-
-    case (test_name)
+  // +test takes one name, or several joined by commas that run one after the other, each from a reset.
+  task automatic run_test(input string name);
+    test_name = name;
+    case (name)
       "workload": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = cycle + 80000;
         test_workload();
       end
       "counts", "saturate": begin
-        watchdog_cycles = 80000;
-        test_case(test_name);
+        watchdog_cycles = cycle + 80000;
+        test_case(name);
       end
       "errors_stream": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = cycle + 80000;
         test_case("errors");
       end
       "errors": begin
-        watchdog_cycles = 120000;
+        watchdog_cycles = cycle + 120000;
         test_errors();
       end
       "backpressure": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_backpressure();
       end
       "reset_core": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_reset_core();
       end
       "reset_axil": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_reset_axil();
       end
       "reset_min": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = cycle + 100000;
         test_reset_min();
       end
       "nterm": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_nterm();
       end
       "axil_phase": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_axil_phase();
       end
       "registers": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_registers();
       end
-      default: fail($sformatf("unknown test '%s'", test_name));
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
+  endtask
+
+  initial begin
+    int seed;
+    string tests;
+    string names [$];
+    int start;
+
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    start = 0;
+    for (int index = 0; index <= tests.len(); index++) begin
+      if (index == tests.len() || tests[index] == ",") begin
+        names.push_back(tests.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    foreach (names[index]) begin
+      if (index > 0)
+        clear_bench();
+      run_test(names[index]);
+    end
+    test_name = tests;
     finish_run();
   end
 
