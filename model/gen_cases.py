@@ -179,12 +179,27 @@ def case_small():
     return sky_nterm(), vis, scr
 
 
+def case_spacing():
+    # Group 0 of each second pass ends 17 or 19 cycles after group 63 of the first: 1 + 16 and 1 + 18
+    # after a pass of 40, 14 + 3 and 14 + 5 after one of 19, 13 + 4 after one of 20. The last two
+    # subgrids get 19 from the bench's preamble between their passes, with counts of 1 and 0.
+    rng = random.Random(1606)
+    vis, scr = [], []
+    for first_count, second_count in ((40, 17), (40, 19), (19, 4), (20, 5), (19, 6), (40, 1), (40, 0)):
+        vis += vis_pass(rng, random_visibilities(rng, first_count), True, False)
+        scr += scr_pass(rng)
+        vis += vis_pass(rng, random_visibilities(rng, second_count), False, True)
+        scr += scr_pass(rng)
+    return sky_nterm(), vis, scr
+
+
 CASES = {
     "workload": (case_workload, "three single-pass subgrids of 256 random visibilities"),
     "counts": (case_counts, "four passes of 1, 31, 32 and 256, then one pass of 5"),
     "saturate": (case_saturate, "N1 to N4 saturation and phase wrap from large u*l and v*m"),
     "errors": (case_errors, "every visibility header and screen length fault, each followed by a normal pass"),
     "small": (case_small, "six single-pass subgrids of 4 visibilities"),
+    "spacing": (case_spacing, "seven two-pass subgrids whose second pass ends group 0 17 or 19 cycles after the first"),
 }
 
 

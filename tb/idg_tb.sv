@@ -1219,6 +1219,28 @@ module idg_tb;
     wait_core_ready("after the core reset");
   endtask
 
+  // Second passes that end their group 0 17 or 19 cycles after the first pass's group 63, and every
+  // pixel compared with the model. The last two subgrids get a preamble between their passes, because
+  // run is cleared and set again while their first pass runs.
+  task automatic test_spacing();
+    load_case("spacing");
+    bring_up();
+    load_table();
+    set_run(1);
+    stage = "spacing from the counts";
+    feed(0, pass_total);
+    for (int subgrid = subgrid_total - 2; subgrid < subgrid_total; subgrid++) begin
+      wait_subgrid_beat(subgrid, 0, 0, 40000);
+      stage = $sformatf("preamble in subgrid %0d", subgrid);
+      set_run(0);
+      set_run(1);
+      if (u_sg.next != subgrid * BEATS_PER_SUBGRID)
+        fail($sformatf("subgrid %0d began to leave before run was set again", subgrid));
+    end
+    wait_output(20000);
+    final_checks(pass_total, subgrid_total, 0);
+  endtask
+
   // TEST SELECTION
   // +test takes one name, or several joined by commas that run one after the other, each from a reset.
   task automatic run_test(input string name);
@@ -1267,6 +1289,10 @@ module idg_tb;
       "registers": begin
         watchdog_cycles = cycle + 60000;
         test_registers();
+      end
+      "spacing": begin
+        watchdog_cycles = cycle + 80000;
+        test_spacing();
       end
       default: fail($sformatf("unknown test '%s'", name));
     endcase
