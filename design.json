@@ -61,7 +61,8 @@
       "+test=reset_min +seed=7 +verilator+rand+reset+2",
       "+test=nterm +seed=8",
       "+test=registers,axil_phase +seed=10",
-      "+test=spacing +seed=12"
+      "+test=spacing +seed=12",
+      "+test=interlock +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

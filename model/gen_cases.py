@@ -193,6 +193,15 @@ def case_spacing():
     return sky_nterm(), vis, scr
 
 
+def case_interlock():
+    rng = random.Random(1707)
+    vis, scr = [], []
+    for first, last in ((True, True), (False, True), (False, True), (True, True), (True, True)):
+        vis += vis_pass(rng, random_visibilities(rng, 10), first, last)
+        scr += scr_pass(rng)
+    return sky_nterm(), vis, scr
+
+
 CASES = {
     "workload": (case_workload, "three single-pass subgrids of 256 random visibilities"),
     "counts": (case_counts, "four passes of 1, 31, 32 and 256, then one pass of 5"),
@@ -200,6 +209,7 @@ CASES = {
     "errors": (case_errors, "every visibility header and screen length fault, each followed by a normal pass"),
     "small": (case_small, "six single-pass subgrids of 4 visibilities"),
     "spacing": (case_spacing, "seven two-pass subgrids whose second pass ends group 0 17 or 19 cycles after the first"),
+    "interlock": (case_interlock, "five passes of 10 flagged (first, last), (-, last), (-, last), then twice (first, last)"),
 }
 
 

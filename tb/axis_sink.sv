@@ -15,7 +15,7 @@ module axis_sink #(
   localparam int BEATS_PER_SUBGRID = 512;
   localparam int MAX_REPORTS = 4;
 
-  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW, READY_EVERY} ready_mode_t;
 
   logic [131:0] beats [DEPTH];
 
@@ -24,7 +24,9 @@ module axis_sink #(
   int limit = 0;                         // beats past this index are unexpected
   ready_mode_t ready_mode = READY_HIGH;
   int ready_percent = 100;
+  int ready_period = 1;
   bit discard = 0;                       // take beats without comparing them
+  bit undefined [int];                   // subgrids whose pixels are undefined, checked for tlast only
   int errors = 0;
   int cycle = 0;
   int last_beat_cycle = -1;
@@ -60,6 +62,7 @@ module axis_sink #(
     next = first_beat;
     limit = end_beat;
     discard = 0;
+    undefined.delete();
     tlast_cycle.delete();
   endfunction
 
@@ -74,6 +77,12 @@ module axis_sink #(
   function automatic void ready_random(input int percent);
     ready_mode = READY_RANDOM;
     ready_percent = percent;
+  endfunction
+
+  // tready is high in one cycle of every period.
+  function automatic void ready_every(input int period);
+    ready_mode = READY_EVERY;
+    ready_period = period;
   endfunction
 
   function automatic bit complete();
@@ -94,7 +103,7 @@ module axis_sink #(
     end else if (!discard) begin
       expected_data = beats[next][127:0];
       expected_last = beats[next][128];
-      if (data !== expected_data)
+      if (data !== expected_data && !undefined.exists(subgrid))
         fail($sformatf("subgrid %0d beat %0d: tdata %h, expected %h", subgrid, beat, data, expected_data));
       if (last !== expected_last)
         fail($sformatf("subgrid %0d beat %0d: tlast %b, expected %b", subgrid, beat, last, expected_last));
@@ -118,6 +127,7 @@ module axis_sink #(
       case (ready_mode)
         READY_HIGH: tready = 1;
         READY_LOW: tready = 0;
+        READY_EVERY: tready = cycle % ready_period == 0;
         default: tready = $urandom_range(99) < ready_percent;
       endcase
   endfunction

@@ -316,6 +316,7 @@ module idg_tb;
   int vis_end [$];
   int scr_start [$];
   int scr_end [$];
+  bit pass_first [$];
   bit pass_last [$];
   bit pass_vis_error [$];
   bit pass_scr_error [$];
@@ -354,6 +355,7 @@ module idg_tb;
         expected_length = count == 0 ? 1 : count + 1;
         vis_start.push_back(start);
         vis_end.push_back(index + 1);
+        pass_first.push_back(header[16]);
         pass_last.push_back(header[17]);
         pass_vis_error.push_back(count > 256 || index + 1 - start != expected_length);
         start = index + 1;
@@ -404,6 +406,7 @@ module idg_tb;
     vis_end.delete();
     scr_start.delete();
     scr_end.delete();
+    pass_first.delete();
     pass_last.delete();
     pass_vis_error.delete();
     pass_scr_error.delete();
@@ -1241,6 +1244,31 @@ module idg_tb;
     final_checks(pass_total, subgrid_total, 0);
   endtask
 
+  // Passes without first after a pass with last, under an output that takes one beat in 33 cycles for
+  // longer than the passes would take if none waited. The subgrids of such passes are undefined and
+  // checked for tlast only. The subgrid released before them and those after are compared in full.
+  task automatic test_interlock();
+    load_case("interlock");
+    bring_up();
+    load_table();
+    set_run(1);
+    stage = "interlock with a slow output";
+    feed(0, pass_total);
+    for (int pass = 0; pass < pass_total; pass++)
+      if (!pass_first[pass] && (pass == 0 || pass_last[pass - 1]))
+        u_sg.undefined[subgrids_before[pass]] = 1;
+    if (u_sg.undefined.num() == 0)
+      fail("the interlock case has no pass without first after a pass with last");
+    u_sg.ready_every(33);
+    cycles(16000);
+    stage = "interlock with the output ready";
+    u_sg.ready_high();
+    wait_output(20000);
+    if (u_sg.tlast_cycle.size() != subgrid_total)
+      fail($sformatf("%0d subgrids ended with tlast, expected %0d", u_sg.tlast_cycle.size(), subgrid_total));
+    final_checks(pass_total, subgrid_total, 0);
+  endtask
+
   // TEST SELECTION
   // +test takes one name, or several joined by commas that run one after the other, each from a reset.
   task automatic run_test(input string name);
@@ -1293,6 +1321,10 @@ module idg_tb;
       "spacing": begin
         watchdog_cycles = cycle + 80000;
         test_spacing();
+      end
+      "interlock": begin
+        watchdog_cycles = cycle + 80000;
+        test_interlock();
       end
       default: fail($sformatf("unknown test '%s'", name));
     endcase
