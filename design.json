@@ -62,7 +62,8 @@
       "+test=nterm +seed=8",
       "+test=registers,axil_phase +seed=10",
       "+test=spacing +seed=12",
-      "+test=interlock +seed=13"
+      "+test=interlock +seed=13",
+      "+test=run_edge +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

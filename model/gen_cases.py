@@ -202,6 +202,15 @@ def case_interlock():
     return sky_nterm(), vis, scr
 
 
+def case_run_edge():
+    rng = random.Random(1808)
+    vis, scr = [], []
+    for _ in range(5):
+        vis += vis_pass(rng, random_visibilities(rng, 40), True, True)
+        scr += scr_pass(rng)
+    return sky_nterm(), vis, scr
+
+
 CASES = {
     "workload": (case_workload, "three single-pass subgrids of 256 random visibilities"),
     "counts": (case_counts, "four passes of 1, 31, 32 and 256, then one pass of 5"),
@@ -210,6 +219,7 @@ CASES = {
     "small": (case_small, "six single-pass subgrids of 4 visibilities"),
     "spacing": (case_spacing, "seven two-pass subgrids whose second pass ends group 0 17 or 19 cycles after the first"),
     "interlock": (case_interlock, "five passes of 10 flagged (first, last), (-, last), (-, last), then twice (first, last)"),
+    "run_edge": (case_run_edge, "five single-pass subgrids of 40 visibilities"),
 }
 
 

@@ -400,6 +400,13 @@ module idg_tb;
     u_sg.restart(subgrids_before[first_pass] * BEATS_PER_SUBGRID, subgrids_before[end_pass] * BEATS_PER_SUBGRID);
   endfunction
 
+  // Further passes after those fed before, with the subgrid stream going on from where it is.
+  function automatic void feed_more(input int first_pass, input int end_pass);
+    u_vis.restart(vis_start[first_pass], vis_end[end_pass - 1]);
+    u_scr.restart(scr_start[first_pass], scr_end[end_pass - 1]);
+    u_sg.limit = subgrids_before[end_pass] * BEATS_PER_SUBGRID;
+  endfunction
+
   // Clears what a test leaves in the bench, so that the next test of the same run starts afresh.
   function automatic void clear_bench();
     vis_start.delete();
@@ -1269,6 +1276,77 @@ module idg_tb;
     final_checks(pass_total, subgrid_total, 0);
   endtask
 
+  // Waits until the input streams have delivered every beat given to them.
+  task automatic wait_loaded(input int timeout);
+    int start;
+    start = cycle;
+    while (!(u_vis.idle() && u_scr.idle())) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("the input streams stalled in stage '%s'", stage));
+        finish_run();
+      end
+    end
+    cycles(16);
+  endtask
+
+  // Two passes loaded with run clear, then run set and a third pass fed: a preamble before the first
+  // pass and none after. This is done with a preamble pending from the table load and again without
+  // one, and the first subgrid must take as long from run in both.
+  task automatic test_run_edge();
+    int run_cycle [2];
+    int latency [2];
+    int interval;
+
+    load_case("run_edge");
+    bring_up();
+    load_table();
+    if (pass_total != 5)
+      fail($sformatf("the run edge case has %0d passes, expected 5", pass_total));
+
+    stage = "passes loaded after the table";
+    feed(0, 2);
+    wait_loaded(4000);
+    if (u_sg.next != 0)
+      fail("a subgrid beat left while run was clear");
+    set_run(1);
+    run_cycle[0] = u_sg.cycle;
+    stage = "run set after the table load";
+    feed_more(2, 3);
+    wait_output(20000);
+
+    stage = "passes loaded with run cleared";
+    set_run(0);
+    feed_more(3, 5);
+    wait_loaded(4000);
+    if (u_sg.next != 3 * BEATS_PER_SUBGRID)
+      fail("a subgrid beat left while run was clear");
+    set_run(1);
+    run_cycle[1] = u_sg.cycle;
+    stage = "run set again";
+    wait_output(20000);
+
+    // Passes of 40 end 64 x 40 cycles apart
+    foreach (u_sg.tlast_cycle[index]) begin
+      if (index == 0 || index == 3)
+        continue;
+      interval = u_sg.tlast_cycle[index] - u_sg.tlast_cycle[index - 1];
+      $display("%s: subgrid %0d ended %0d cycles after subgrid %0d", test_name, index, interval, index - 1);
+      if (interval != 2560)
+        fail($sformatf("subgrid %0d ended %0d cycles after subgrid %0d, expected 2560", index, interval,
+                       index - 1));
+    end
+    if (u_sg.tlast_cycle.size() == 5) begin
+      latency[0] = u_sg.tlast_cycle[0] - run_cycle[0];
+      latency[1] = u_sg.tlast_cycle[3] - run_cycle[1];
+      $display("%s: first subgrid out %0d and %0d cycles after run was set", test_name, latency[0], latency[1]);
+      if (latency[1] - latency[0] > 2 || latency[0] - latency[1] > 2)
+        fail($sformatf("the first subgrid after run took %0d cycles with a preamble pending and %0d without",
+                       latency[0], latency[1]));
+    end
+    final_checks(pass_total, subgrid_total, 0);
+  endtask
+
   // TEST SELECTION
   // +test takes one name, or several joined by commas that run one after the other, each from a reset.
   task automatic run_test(input string name);
@@ -1325,6 +1403,10 @@ module idg_tb;
       "interlock": begin
         watchdog_cycles = cycle + 80000;
         test_interlock();
+      end
+      "run_edge": begin
+        watchdog_cycles = cycle + 60000;
+        test_run_edge();
       end
       default: fail($sformatf("unknown test '%s'", name));
     endcase
