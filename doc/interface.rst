@@ -370,9 +370,10 @@ Pass sequence
    cycles. Its beat ``j < n`` carries visibility ``j``, and beats ``n`` to
    ``L-1`` are idle. In beats 0 to 15 of group ``g`` it also delivers the
    n-terms of group ``(g+1) mod 64``, beat ``j`` to lane ``j``.
-#. In a pass flagged *first*, the feeder does not start group ``g`` until the
-   output has read group ``g`` of the previous subgrid from the accumulators.
-   It sends nothing while it waits.
+#. In a pass that follows a pass flagged *last*, with or without *first*, the
+   feeder does not start group ``g`` until the output has read group ``g`` of
+   the released subgrid from the accumulators. It sends nothing while it
+   waits.
 #. Each lane returns the sum of its group. The top rounds it, applies the
    screens and adds it into the accumulators, or writes it there in a first
    pass.
@@ -384,20 +385,24 @@ Pass sequence
 
 The next pass's group 0 follows group 63 with no gap when its banks are full,
 with one exception. The last visibilities of two successive groups must leave
-the feeder at least 16 cycles apart, so that the two groups' bursts of 16 sums
-never meet on the return chain. Within a pass this always holds, because a
-group lasts at least 32 cycles. When a long pass is followed by a much shorter
-one, the feeder holds the new pass's first beat for the few cycles needed (11
-cycles after a pass of 256 followed by one of 5).
+the feeder at least 16 cycles apart and not 17 or 19 cycles apart. The first
+rule keeps the two groups' bursts of 16 sums apart on the return chain, and
+the second keeps the later burst's accumulator reads off the earlier burst's
+writes. Within a pass this always holds, because a group lasts at least 32
+cycles. When a long pass is followed by a much shorter one, or a preamble by
+a pass of 1, the feeder holds the new pass's first beat for the few cycles
+needed (11 cycles after a pass of 256 followed by one of 5, 1 cycle after a
+pass of 40 followed by one of 17).
 A pass of ``n`` visibilities takes ``64 x max(n, 32)`` cycles in the feeder,
 16,384 cycles for 256 visibilities.
 
 The data mover must send *first* on the first pass of every subgrid and *last*
 on its last pass. A pass without *first* that follows a pass with *last*, or
 the first pass after a core reset, adds to whatever the accumulators hold, so
-that subgrid's pixels are undefined. A pass with *first* that follows a pass
-without *last* abandons the open subgrid, which is never sent. Neither case
-stops the block or misaligns the streams.
+that subgrid's pixels are undefined. The subgrid released before such a pass
+is sent unchanged, because the pass waits for the output as in step 4. A pass
+with *first* that follows a pass without *last* abandons the open subgrid,
+which is never sent. Neither case stops the block or misaligns the streams.
 
 Run bit
 -------
@@ -804,7 +809,7 @@ Where requests meet
        of at least 32 cycles the post-processing uses at most half of one
        bank's cycles, so the return chain never stalls and no sum is lost. A
        released group is not written again before the output has read it,
-       because the next subgrid's first pass waits for that read.
+       because the pass after the one that released it waits for that read.
    * - ``u_nterm``
      - feeder reads a word each group and in the preamble, host reads or
        writes over AXI4-Lite
