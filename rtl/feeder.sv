@@ -65,7 +65,7 @@ module feeder (
   logic [7:0] beat_q;
   logic [7:0] last_index_q;
   logic [7:0] span_q;            // group length minus one
-  logic       first_q;
+  logic       after_last_q;      // the pass before this one had last
   logic       last_q;
   logic [1:0] bank_busy_q;
   logic       preamble_q;
@@ -82,18 +82,27 @@ module feeder (
   logic preamble_end;
   logic launch;
   logic enter_preamble;
+  logic run_edge;
+  logic preamble_pending;
+
+  // The run edge counts as pending in its own cycle, because a pass can
+  // start at the edge where run first reads 1.
+  assign run_edge = run & ~run_q;
+  assign preamble_pending = preamble_q | run_edge;
 
   assign start_ready = run & vis_full[next_parity_q] & scr_full[next_parity_q] & ~bank_busy_q[next_parity_q] & ~access_q;
   assign start_from_idle = (mode_q == IDLE) | pass_end;
   assign preamble_end = (mode_q == PREAMBLE) & (step_q == 5'd17);
-  assign enter_preamble = start_from_idle & start_ready & preamble_q;
-  assign launch = (start_from_idle & start_ready & ~preamble_q) | preamble_end;
+  assign enter_preamble = start_from_idle & start_ready & preamble_pending;
+  assign launch = (start_from_idle & start_ready & ~preamble_pending) | preamble_end;
 
   // DRAIN INTERLOCK
-  // A first pass overwrites the accumulators, so group g waits until the
-  // drain has read group g of the previous subgrid. The counters wrap, and
-  // the difference is signed because the drain can pass the base once it
-  // reads groups of a single-pass subgrid.
+  // A pass after a last pass writes over the subgrid just released, with or
+  // without first, so its group g waits until the drain has read group g of
+  // that subgrid. The passes after it stay behind the drain too, so at most
+  // 64 groups are unread and neither this difference nor the drain's counts
+  // can wrap. The difference is signed because the drain can pass the base
+  // once it reads groups of a single-pass subgrid.
   logic [7:0] outstanding;
   logic       group_clear;
   logic       hold;
@@ -104,15 +113,18 @@ module feeder (
 
   // RETURN SPACING
   // The sums of a group leave T7 as a burst of 16, so the final beats of
-  // two groups must be 16 cycles apart or the bursts would mix. Within a
-  // pass the group length covers this, but a short pass after a long one
-  // would end its group 0 too soon, so its first beat waits.
+  // two groups must be 16 cycles apart or the bursts would mix. A burst
+  // also reads its accumulator words 0, 2, ..., 14 cycles after its first
+  // sum and writes them 5, 7, ..., 19 cycles after, so a spacing of 17 or
+  // 19 would put reads on writes and waits one cycle more. Within a pass
+  // the group length covers this, but a short pass after a long one would
+  // end its group 0 too soon, so its first beat waits.
   logic [8:0] spacing;
   logic       spacing_clear;
   logic       final_beat;
 
   assign spacing = 9'(spacing_q) + 9'(last_index_q);
-  assign spacing_clear = spacing >= 9'd16;
+  assign spacing_clear = (spacing >= 9'd20) | ((spacing >= 9'd16) & ~spacing[0]);
   assign final_beat = issue & (beat_q == last_index_q);
 
   always_ff @(posedge clk) begin
@@ -124,7 +136,7 @@ module feeder (
       spacing_q <= spacing_q + 5'd1;
   end
 
-  assign hold = (beat_q == 8'd0) & ((first_q & ~group_clear) | ~spacing_clear);
+  assign hold = (beat_q == 8'd0) & ((after_last_q & ~group_clear) | ~spacing_clear);
   assign issue = (mode_q == PASS) & ~hold;
   assign pass_end = issue & (&group_q) & (beat_q == span_q);
 
@@ -146,7 +158,7 @@ module feeder (
       beat_q <= 8'd0;
       last_index_q <= 8'd0;
       span_q <= 8'd31;
-      first_q <= 1'b0;
+      after_last_q <= 1'b0;
       last_q <= 1'b0;
       base_q <= 8'd0;
     end else begin
@@ -158,7 +170,7 @@ module feeder (
         beat_q <= 8'd0;
         last_index_q <= new_last_index;
         span_q <= new_span;
-        first_q <= vis_first[next_parity_q];
+        after_last_q <= last_q;
         last_q <= vis_last[next_parity_q];
         base_q <= issued_groups_q;
       end else if (enter_preamble) begin
@@ -196,10 +208,10 @@ module feeder (
       if (issue & last_q & (beat_q == 8'd0))
         issued_groups_q <= issued_groups_q + 8'd1;
       run_q <= run;
-      if ((run & ~run_q) | (access_q & tbl_write))
-        preamble_q <= 1'b1;
-      else if (enter_preamble)
+      if (enter_preamble)
         preamble_q <= 1'b0;
+      else if (run_edge | (access_q & tbl_write))
+        preamble_q <= 1'b1;
     end
   end
 

@@ -262,7 +262,7 @@ module idg_tb;
     if (cycle == 6)
       checks_enabled = 1;
     if (cycle > watchdog_cycles && !stopping) begin
-      fail($sformatf("watchdog after %0d cycles in stage '%s'", watchdog_cycles, stage));
+      fail($sformatf("watchdog at cycle %0d in stage '%s'", watchdog_cycles, stage));
       stopping = 1;
     end
   endfunction
@@ -316,6 +316,7 @@ module idg_tb;
   int vis_end [$];
   int scr_start [$];
   int scr_end [$];
+  bit pass_first [$];
   bit pass_last [$];
   bit pass_vis_error [$];
   bit pass_scr_error [$];
@@ -354,6 +355,7 @@ module idg_tb;
         expected_length = count == 0 ? 1 : count + 1;
         vis_start.push_back(start);
         vis_end.push_back(index + 1);
+        pass_first.push_back(header[16]);
         pass_last.push_back(header[17]);
         pass_vis_error.push_back(count > 256 || index + 1 - start != expected_length);
         start = index + 1;
@@ -396,6 +398,34 @@ module idg_tb;
     u_vis.restart(vis_start[first_pass], vis_end[end_pass - 1]);
     u_scr.restart(scr_start[first_pass], scr_end[end_pass - 1]);
     u_sg.restart(subgrids_before[first_pass] * BEATS_PER_SUBGRID, subgrids_before[end_pass] * BEATS_PER_SUBGRID);
+  endfunction
+
+  // Further passes after those fed before, with the subgrid stream going on from where it is.
+  function automatic void feed_more(input int first_pass, input int end_pass);
+    u_vis.restart(vis_start[first_pass], vis_end[end_pass - 1]);
+    u_scr.restart(scr_start[first_pass], scr_end[end_pass - 1]);
+    u_sg.limit = subgrids_before[end_pass] * BEATS_PER_SUBGRID;
+  endfunction
+
+  // Clears what a test leaves in the bench, so that the next test of the same run starts afresh.
+  function automatic void clear_bench();
+    vis_start.delete();
+    vis_end.delete();
+    scr_start.delete();
+    scr_end.delete();
+    pass_first.delete();
+    pass_last.delete();
+    pass_vis_error.delete();
+    pass_scr_error.delete();
+    subgrids_before.delete();
+    u_vis.restart(0, 0);
+    u_scr.restart(0, 0);
+    u_sg.restart(0, 0);
+    u_vis.gap_percent = 0;
+    u_scr.gap_percent = 0;
+    u_sg.ready_high();
+    u_axil.ready_percent = 100;
+    phase_mode = PHASE_NORMAL;
   endfunction
 
   function automatic bit streams_done();
@@ -1199,6 +1229,124 @@ module idg_tb;
     wait_core_ready("after the core reset");
   endtask
 
+  // Second passes that end their group 0 17 or 19 cycles after the first pass's group 63, and every
+  // pixel compared with the model. The last two subgrids get a preamble between their passes, because
+  // run is cleared and set again while their first pass runs.
+  task automatic test_spacing();
+    load_case("spacing");
+    bring_up();
+    load_table();
+    set_run(1);
+    stage = "spacing from the counts";
+    feed(0, pass_total);
+    for (int subgrid = subgrid_total - 2; subgrid < subgrid_total; subgrid++) begin
+      wait_subgrid_beat(subgrid, 0, 0, 40000);
+      stage = $sformatf("preamble in subgrid %0d", subgrid);
+      set_run(0);
+      set_run(1);
+      if (u_sg.next != subgrid * BEATS_PER_SUBGRID)
+        fail($sformatf("subgrid %0d began to leave before run was set again", subgrid));
+    end
+    wait_output(20000);
+    final_checks(pass_total, subgrid_total, 0);
+  endtask
+
+  // Passes without first after a pass with last, under an output that takes one beat in 33 cycles for
+  // longer than the passes would take if none waited. The subgrids of such passes are undefined and
+  // checked for tlast only. The subgrid released before them and those after are compared in full.
+  task automatic test_interlock();
+    load_case("interlock");
+    bring_up();
+    load_table();
+    set_run(1);
+    stage = "interlock with a slow output";
+    feed(0, pass_total);
+    for (int pass = 0; pass < pass_total; pass++)
+      if (!pass_first[pass] && (pass == 0 || pass_last[pass - 1]))
+        u_sg.undefined[subgrids_before[pass]] = 1;
+    if (u_sg.undefined.num() == 0)
+      fail("the interlock case has no pass without first after a pass with last");
+    u_sg.ready_every(33);
+    cycles(16000);
+    stage = "interlock with the output ready";
+    u_sg.ready_high();
+    wait_output(20000);
+    if (u_sg.tlast_cycle.size() != subgrid_total)
+      fail($sformatf("%0d subgrids ended with tlast, expected %0d", u_sg.tlast_cycle.size(), subgrid_total));
+    final_checks(pass_total, subgrid_total, 0);
+  endtask
+
+  // Waits until the input streams have delivered every beat given to them.
+  task automatic wait_loaded(input int timeout);
+    int start;
+    start = cycle;
+    while (!(u_vis.idle() && u_scr.idle())) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("the input streams stalled in stage '%s'", stage));
+        finish_run();
+      end
+    end
+    cycles(16);
+  endtask
+
+  // Two passes loaded with run clear, then run set and a third pass fed: a preamble before the first
+  // pass and none after. This is done with a preamble pending from the table load and again without
+  // one, and the first subgrid must take as long from run in both.
+  task automatic test_run_edge();
+    int run_cycle [2];
+    int latency [2];
+    int interval;
+
+    load_case("run_edge");
+    bring_up();
+    load_table();
+    if (pass_total != 5)
+      fail($sformatf("the run edge case has %0d passes, expected 5", pass_total));
+
+    stage = "passes loaded after the table";
+    feed(0, 2);
+    wait_loaded(4000);
+    if (u_sg.next != 0)
+      fail("a subgrid beat left while run was clear");
+    set_run(1);
+    run_cycle[0] = u_sg.cycle;
+    stage = "run set after the table load";
+    feed_more(2, 3);
+    wait_output(20000);
+
+    stage = "passes loaded with run cleared";
+    set_run(0);
+    feed_more(3, 5);
+    wait_loaded(4000);
+    if (u_sg.next != 3 * BEATS_PER_SUBGRID)
+      fail("a subgrid beat left while run was clear");
+    set_run(1);
+    run_cycle[1] = u_sg.cycle;
+    stage = "run set again";
+    wait_output(20000);
+
+    // Passes of 40 end 64 x 40 cycles apart
+    foreach (u_sg.tlast_cycle[index]) begin
+      if (index == 0 || index == 3)
+        continue;
+      interval = u_sg.tlast_cycle[index] - u_sg.tlast_cycle[index - 1];
+      $display("%s: subgrid %0d ended %0d cycles after subgrid %0d", test_name, index, interval, index - 1);
+      if (interval != 2560)
+        fail($sformatf("subgrid %0d ended %0d cycles after subgrid %0d, expected 2560", index, interval,
+                       index - 1));
+    end
+    if (u_sg.tlast_cycle.size() == 5) begin
+      latency[0] = u_sg.tlast_cycle[0] - run_cycle[0];
+      latency[1] = u_sg.tlast_cycle[3] - run_cycle[1];
+      $display("%s: first subgrid out %0d and %0d cycles after run was set", test_name, latency[0], latency[1]);
+      if (latency[1] - latency[0] > 2 || latency[0] - latency[1] > 2)
+        fail($sformatf("the first subgrid after run took %0d cycles with a preamble pending and %0d without",
+                       latency[0], latency[1]));
+    end
+    final_checks(pass_total, subgrid_total, 0);
+  endtask
+
   // Accesses with address bits 1:0 set
   task automatic test_address_bits();
     logic [31:0] table_value;
@@ -1235,65 +1383,98 @@ module idg_tb;
   endtask
 
   // TEST SELECTION
-  initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-
-    case (test_name)
+  // +test takes one name, or several joined by commas that run one after the other, each from a reset.
+  task automatic run_test(input string name);
+    test_name = name;
+    case (name)
       "workload": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = cycle + 80000;
         test_workload();
       end
       "counts", "saturate": begin
-        watchdog_cycles = 80000;
-        test_case(test_name);
+        watchdog_cycles = cycle + 80000;
+        test_case(name);
       end
       "errors_stream": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = cycle + 80000;
         test_case("errors");
       end
       "errors": begin
-        watchdog_cycles = 120000;
+        watchdog_cycles = cycle + 120000;
         test_errors();
       end
       "backpressure": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_backpressure();
       end
       "reset_core": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_reset_core();
       end
       "reset_axil": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_reset_axil();
       end
       "reset_min": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = cycle + 100000;
         test_reset_min();
       end
       "nterm": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_nterm();
       end
       "axil_phase": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = cycle + 60000;
         test_axil_phase();
       end
-      "address_bits": begin
-        watchdog_cycles = 20000;
-        test_address_bits();
-      end
       "registers": begin
-        watchdog_cycles = 60000;
-        test_address_bits();
+        watchdog_cycles = cycle + 60000;
         test_registers();
       end
-      default: fail($sformatf("unknown test '%s'", test_name));
+      "address_bits": begin
+        watchdog_cycles = cycle + 20000;
+        test_address_bits();
+      end
+      "spacing": begin
+        watchdog_cycles = cycle + 80000;
+        test_spacing();
+      end
+      "interlock": begin
+        watchdog_cycles = cycle + 80000;
+        test_interlock();
+      end
+      "run_edge": begin
+        watchdog_cycles = cycle + 60000;
+        test_run_edge();
+      end
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
+  endtask
+
+  initial begin
+    int seed;
+    string tests;
+    string names [$];
+    int start;
+
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    start = 0;
+    for (int index = 0; index <= tests.len(); index++) begin
+      if (index == tests.len() || tests[index] == ",") begin
+        names.push_back(tests.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    foreach (names[index]) begin
+      if (index > 0)
+        clear_bench();
+      run_test(names[index]);
+    end
+    test_name = tests;
     finish_run();
   end
 
