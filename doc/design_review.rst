@@ -177,8 +177,10 @@ Two faults were found after the review, by building the design:
 
 - Two successive groups' bursts of 16 sums could meet on the return chain when
   a long pass was followed by a much shorter one (256 then 5). The feeder now
-  keeps the last visibilities of two groups at least 16 cycles apart. Covered
-  by the counts run.
+  keeps the last visibilities of two groups at least 16 cycles apart, and not
+  17 or 19 cycles apart, because at those spacings two reads of the later
+  burst fell on the earlier burst's last two accumulator writes (found after
+  release 1.1). Covered by the counts and spacing runs.
 - A row turned by 180 degrees cannot keep both its M4 and its M6 chain pins
   on the top's tracks with the platform's grid, because the two layers' track
   offsets differ by 4 nm modulo 8 nm. Row 2 kept M4 on track, and its M6

@@ -692,9 +692,10 @@ The AXI4-Lite slave runs on ``axil_clk``, which ``clock_div`` derives from
 high in each ``clk`` cycle that starts at a rising edge of the master's clock
 and low in the others. The master's clock is ``clk``/2, so ``axil_phase``
 alternates between 1 and 0 while the host uses the port or applies
-``axil_rst_n``. It may stay low only while the port is idle. ``clock_div`` registers the pin and opens the gate for the next
-``clk`` edge, never for two edges in a row. The internal clock therefore rises
-on the master's own rising edges, from the second one on.
+``axil_rst_n``. It may stay low only while the port is idle. ``clock_div``
+registers the pin and opens the gate for the next ``clk`` edge, never for two
+edges in a row. The internal clock therefore rises on the master's own rising
+edges, from the second one on.
 
 ::
 
