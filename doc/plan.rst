@@ -964,6 +964,12 @@ commit c65a7f1, which this pass routed at both levels unchanged. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and the commit that makes it names that reason.
 
+Release 1.2 changes the top's RTL for four faults seen at the ports of
+release 1.1, each with a bench run that fails without the change: the
+feeder's return spacing (17 and 19 cycles), its drain interlock after a pass
+with *last*, the preamble on the edge of ``CTRL.run``, and the register
+file's address bits 1:0. The tile's RTL is unchanged since the freeze.
+
 The die outlines are fixed from this pass's floorplans. The top's height
 includes the 2.16 um that row 2 rose when M6 moved to its shifted grid, so
 that the rotated row's chain pins stay on track (see Routing layers):
