@@ -129,10 +129,15 @@ idg_top_ECO_SCAN_HOLD_MARGIN := 10
 # input of u_tile2 by 4.2 ps behind a BUFx4 (top_route_14). Each one weaker
 # than a BUFx12f is resized to it before the second route.
 idg_top_ECO_SCAN_BUFFER := BUFx12f_ASAP7_75t_L
-# flow/top/eco_sram_hold.tcl (delay buffers at the SRAM pins that the stream
-# inputs reach, NAME_ECO_SRAM_HOLD_MARGIN and NAME_ECO_SRAM_HOLD_BUFFER) was
-# written for the top with spare groups and is not set here: release 1.2's
-# top has no spares and builds as release 1.1's did (runs/top_route.rst).
+# Paths from the stream inputs into the SRAM write data missed hold at FF in
+# sign-off by up to 6.2 ps, and by 18.8 ps in flat timing, which budgets the
+# ports from the tile registers nearest the mean clock arrival (release 1.2's
+# first build). A wider FF hold session puts its buffers on the input stems
+# ahead of the stream header logic and breaks setup at SS (top_route_18), so
+# delay buffers go at the SRAM pins themselves, one pin a buffer, until each
+# holds 18 ps at FF in the top alone.
+idg_top_ECO_SRAM_HOLD_MARGIN := 18
+idg_top_ECO_SRAM_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*
 idg_top_MACRO_LEF_FILES := $(idg_top_SRAM_LEFS) $(BUILD)/idg_tile/idg_tile.lef
