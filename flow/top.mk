@@ -79,6 +79,21 @@ idg_top_VIEW_SDC := constraints/idg_top.func.sdc
 idg_top-wires: $(BUILD)/idg_top/3_place.odb
 	$(call run,idg_top,long_wires,$(idg_top_LAYOUT_ENV) CHECK_DB=$<,$(OPENROAD) -exit -no_init flow/top/long_wires.tcl)
 
+# BUMP SOURCES
+# The top's static IR drop is signed off from the chip's bumps, with the M9
+# strap segments under each pad as sources (signoff/idg_top.bumps.toml).
+# Bumps of 10 um stand on a 21.6 um grid over the strap pairs, VDD and VSS as
+# a checkerboard. The mesh needs that density: on a 43.2 um grid the top
+# drops about 4%, against its share of 2.5%. The grid does not change after
+# the floorplan, so any database of the top serves.
+BUMP_PITCH ?= 21.6
+BUMP_PAD ?= 10
+BUMP_DB ?= $(BUILD)/idg_top/2_floorplan.odb
+.PHONY: idg_top-bumps
+idg_top-bumps: $(BUMP_DB)
+	BUMP_DB=$< BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) BUMP_OUT=signoff/idg_top.bumps.toml \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/bump_sources.tcl
+
 # CLOCK TREE
 # The SRAM and tile clock pins wait outside the tree. Afterwards the SRAMs join
 # the register tree beside them, and the tiles hang on a spine of their own

@@ -11,6 +11,12 @@ synth = "$dir/1_synth.v"
 odb = "$dir/6_final.odb"
 gds = "$dir/6_final.gds"
 
+# STATIC IR DROP
+# At the specification's corner. The tile is fed by the top's grid at its M6
+# supply pins, so the pins stay its sources.
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/idg_tile.func.sdc"]

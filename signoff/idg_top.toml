@@ -1,12 +1,14 @@
-include = "signoff/idg_top.limits.toml"
+include = ["signoff/idg_top.limits.toml", "$bumps"]
 design = "design.json"
 # About 190,000 cells flat, so every tool gets three times its usual time.
 patience = 3
 
 # The level's build folder. A metal-only ECO signs off its own folder with
-# -D dir=... (signoff/idg_top.metal.toml).
+# -D dir=... (signoff/idg_top.metal.toml). A chip's own bump map can stand
+# in for the block's with -D bumps=FILE.
 [vars]
 dir = "build/idg_top"
+bumps = "signoff/idg_top.bumps.toml"
 
 [files]
 synth = "$dir/1_synth.v"
@@ -20,6 +22,13 @@ sdc = ["constraints/idg_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/idg_top.shift.sdc"]
+
+# STATIC IR DROP
+# At the specification's corner. The sources are the M9 strap segments under
+# the chip's bump pads, from $bumps (make idg_top-bumps), so the drop along
+# the block's own M8 and M9 mesh from the bumps is counted.
+[power]
+corner = "SS"
 
 [[macro]]
 name = "fakeram_256x128"
