@@ -99,9 +99,13 @@ group or check name.
        2.7%, above its share of 2.2%, while a tile used about 0.2% of its
        0.8%.
      - medium
-     - 0.5% in a tile and 2.5% at the top, with the strap segments under each
-       bump pad as sources and the bump pitch set from that run.
-     - signoff ir at both levels
+     - 0.5% in a tile and 2.5% at the top, at SS, with the M9 strap segments
+       under each bump pad as the top's sources. Bumps of 10 um on a 21.6 um
+       grid over the strap pairs, VDD and VSS as a checkerboard, give 1.79%
+       and 1.89% at the top and 0.40% and 0.44% in a tile. A 43.2 um grid
+       misses at 3.9% and 4.3%.
+     - signoff ir at both levels at SS, the top with the bump sources (run
+       record *Static IR drop from the bumps*)
    * - R10
      - The top's M8 met its M1 and M2 rails only where it lay exactly above
        one, and the rotated row reverses each VDD and VSS pair of M6 pins, so

@@ -137,13 +137,23 @@ M8 mesh has the same width and pitch and is covered by the obstruction.
   straps do not reach the edge.
 - The tiles and the SRAMs draw from the block's mesh inside the macro.
 
-The specification allows 3% static drop on each rail, at the workload's
-power with 4 mW for each SRAM. The block takes all of it, and its sign-off
-allows 2.5% at the top level and 0.5% inside each tile.
+The block needs a bump over every strap pair. The bumps stand on a 21.6 um
+grid, each centred where an M8 pair crosses an M9 pair, at x = 5.16 + 21.6 i
+and y = 5.16 + 21.6 j um from the south-west corner (i from 0 to 14, j from
+0 to 11). VDD and VSS alternate as a checkerboard, with VDD where i + j is
+even. Each pad is at least 10 um square, so that it covers both straps of its
+pair and its own net's crossing. Coarser bumps leave the block above its
+share: on a 43.2 um grid the top drops 3.9% on VDD and 4.3% on VSS.
 
-.. list-table:: Static IR drop
+The specification allows 3% static drop on each rail at SS, at the workload's
+power with 4 mW for each SRAM. The block takes all of it, and its sign-off
+allows 2.5% at the top level, fed from the bumps above, and 0.5% inside each
+tile, fed at its M6 pins. The drop in the bumps, the package and the chip up
+to the pads is outside the block's figure.
+
+.. list-table:: Static IR drop at SS
    :header-rows: 1
-   :widths: 20 20 25 35
+   :widths: 20 20 30 30
 
    * - Level
      - Limit
@@ -151,20 +161,12 @@ allows 2.5% at the top level and 0.5% inside each tile.
      - Run
    * - ``idg_top``
      - 2.5%
-     - 1.61% (11.29 mV)
-     - top_route_16, signoff ir
+     - VDD 1.79% (11.3 mV), VSS 1.89% (11.9 mV)
+     - signoff ir, bump sources, top of 75e2970
    * - ``idg_tile``
      - 0.5%
-     - 0.44% (3.09 mV)
-     - tile_route_5, signoff ir
-
-The sign-off feeds each net over its M9 pins, which are the whole straps.
-Any drop in the bumps, the package or the chip's grid up to the straps is
-therefore outside the block's figure, and the chip must keep the straps at
-the supply. The block's figures do not set a bump pitch: sign-off was not
-run with bump pads as sources, so the chip's share of drop from its bumps to
-the straps must come from the chip's own analysis, within the 3% rail budget
-less the block's 1.61%.
+     - VDD 0.40% (2.49 mV), VSS 0.44% (2.77 mV)
+     - signoff ir, M6 pins as sources
 
 Clock
 =====

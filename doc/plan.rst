@@ -416,15 +416,29 @@ Power plan
   cannot land on the right net in both rows.
 - The SRAMs get M5 straps over their M4 supply pins.
 
-The specification allows 3% static drop on each rail. The drops of the two
-levels add, so we share the limit out as 0.5% inside a tile and 2.5% at the
-top, taking 4 mW for each SRAM. A hand estimate at about 1.5 W/mm2 over the
-tile rows gives about 0.2% inside a tile, which is fed from M6 pins on every
-strap and is only 75 um across. The same estimate with one source point a
-bump at a 50 um pitch gives about 2.7% at the top, above its share. We
-therefore take as sources the M9 strap segments under each bump pad, which
-spreads the current, and set the bump pitch from the ``ir`` run. All three
-figures are estimates.
+The specification allows 3% static drop on each rail at SS (0.63 V, 100 C).
+The drops of the two levels add, so we share the limit out as 0.5% inside a
+tile and 2.5% at the top, taking 4 mW for each SRAM. A tile is fed by the
+top's grid at its M6 pins on every strap, so those pins are its sources in
+sign-off. The top is fed by the chip's bumps, so its sources are the M9 strap
+segments under each bump pad:
+
+- Bumps stand on a 21.6 um grid, the strap pitch, each over the point where
+  an M8 pair crosses an M9 pair. VDD and VSS alternate as a checkerboard.
+- Pads are 10 um square, so each covers both straps of its pair and its own
+  net's crossing, where the mesh takes the current.
+- ``make idg_top-bumps`` writes the feed points along the M9 strap under each
+  pad into the top's sign-off configuration.
+
+A hand estimate with one source point a bump at a 50 um pitch gave about
+2.7% at the top. The sign-off runs bear out that coarse bumps miss. The M8
+and M9 straps are 1.6 um wide, and the path from the straps down into the
+tiles takes about 1.6% by itself, which leaves the spread from the bumps
+less than a point. Only a bump over every strap pair meets the share, with
+1.79% on VDD and 1.89% on VSS at the top, against 3.9% and 4.3% on a
+43.2 um grid. With the tile's 0.40% and 0.44% the two levels stay within 3%
+(run record *Static IR drop from the bumps*). A coarser bump pitch would
+need wider M8 and M9 straps.
 
 Budgets
 =======

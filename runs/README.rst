@@ -465,6 +465,8 @@ Records:
   tops with spare cells (top_route_17 onwards).
 - ``top_channels.rst``: the channels between the tiles closed to cells, from
   top_place_4 to top_place_12.
+- ``top_ir.rst``: the static IR drop at SS with the chip's bumps as the top's
+  sources, from 86.4 um per rail down to a bump over every strap pair.
 - ``release.rst``: the release runs, tile_route_5 and top_route_9 (1.0) and
   top_route_16 on the same tile (1.1), with both levels' verdicts and the
   own checks, and the builds of 1.2 so far (not released).

@@ -28,7 +28,7 @@ Figures come from the release run of 1.1: `make signoff` with the runs tile_rout
 | Chain pin offsets | within one track | every one of 3,248 tile pins on a top track, 1,218 partner pairs within one track | check-chain-pins |
 | Tile starting utilization | 58% | 57.91% | check-floorplan |
 | South-edge pin order | the data mover's order | 393 stream pins west to east as `s_vis`, `s_scr`, `m_sg` | check-floorplan |
-| Static IR drop | 3% (0.5% tile, 2.5% top) | tile 0.44% (3.09 mV), top 1.61% (11.29 mV) | signoff ir |
+| Static IR drop | 3% (0.5% tile, 2.5% top) at SS | tile 0.44% (2.77 mV); top 1.89% (11.9 mV) with 10 um bumps on a 21.6 um grid over the strap pairs as its sources (top of 75e2970). Release 1.1 gave 1.61% at TT with the whole M9 straps as ideal sources, which counted no drop from the bumps | signoff ir, `runs/top_ir.rst` |
 | Power | | tile 16.09 mW on its own bench; top 197.3 mW, of which 193.2 mW in the tiles (each at its own run) and the SRAMs | signoff power |
 | Throughput | 16,384 cycles a pass | 16,384 | bench, workload run |
 | Cells | about 216,000 | 157,514 synthesized; 184,885 in the flat netlist (top_route_16) | synthesis, flat-timing |
