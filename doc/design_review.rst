@@ -166,7 +166,7 @@ group or check name.
      - ``make check-spares``; the metal-only ECO trial at both levels with
        sign-off's ``frozen`` check (runs/metal_eco.rst)
 
-R16 was added with release 1.2. It does not come from the readings above.
+R16 was added with the spare-cell plan, which release 1.2 does not build. It does not come from the readings above.
 
 Two points were open after the review and are now settled.
 

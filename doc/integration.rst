@@ -451,49 +451,9 @@ Every compared figure of the views lay within the 2 ps tolerance of its
 routed database: 1,222 at each corner of the tile and 1,494 at each corner
 of the top (``make handoff``, release run).
 
-Spare cells (release 1.2, not released)
-=======================================
+Spare cells
+===========
 
-Release 1.2, which is not released yet, adds spare cells at both levels for
-a metal-only fix
-(*Vouvray-IDG plan*, section Spare cells). Each group holds 20 low-Vt cells:
-``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``,
-``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
-``XOR2x1``, ``XNOR2x1``, ``AO22x1`` (the mux), two ``SDFHx1``, ``TIEHIx1``
-and ``TIELOx1``, and the ``TIELOx1`` that holds every spare input of the
-group. The instances are named ``spare_gNN_KIND`` (``KIND`` as in
-``flow/spares.tcl``'s mix, for example ``spare_g05_nand2``) and the holding
-net ``spare_gNN_lo``.
-
-The tile of 1.2 (tile_route_6, runs/tile_route.rst) holds 16 groups, 320
-cells, 1.59% of its 20,126 standard cells, on a grid of four by four; every
-register lies within 17.1 um of a group with a free flop and a free spare
-of every kind. Its LEF is byte for byte that of release 1.1, and its scan
-chains hold 1,226 and 1,227 flops (1,210 and 1,211 in 1.1). The top's
-groups and its figures are given with its release; the first build of it
-(top_route_17) held 21 groups, 420 cells, 1.63% of its 25,797 cells, and
-chains of 700 flops (689 and 690 in 1.1).
-
-What a user of the views will see:
-
-- The pins of both views are those of release 1.1: the LEF pins, their
-  layers and offsets and the pin order are unchanged, and the spares add no
-  port.
-- The spare flops stand in the scan chains (see `Scan`_), so the chains are
-  longer than in 1.1, and they take the clock like any register, so they are
-  among the clock sinks of the Liberty view's clock tree path.
-- The spare gates hold their inputs on tie cells and drive nothing; they
-  appear in the netlist and the GDS, not in the timing views.
-- A fix inside the block is the block's own: ``make LEVEL-metal-eco``
-  maps a patch onto the spares of a released database and rebuilds its GDS
-  and views with the same pins (runs/metal_eco.rst).
-
-Estimates from the SRAM models
-==============================
-
-The SRAMs' Liberty is typical only, so the SRAM timing carries a 10% derate
-at every corner. These figures rest on it and are estimates:
-
-- every arc of the ``idg_top`` views whose path starts or ends at an SRAM,
-  among them the setup and hold of the stream inputs that write the banks;
-- the block's power and static drop, which take 4 mW for each SRAM.
+Release 1.2 holds no spare cells. The spare-cell stage and the metal-only ECO
+stage (*Vouvray-IDG plan*, section Spare cells) stay in the repository,
+built only with ``SPARES=1``, and were last built at commit 779a848.

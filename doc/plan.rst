@@ -720,10 +720,12 @@ to stay well below the limit.
 Spare cells
 -----------
 
-From release 1.2 both levels carry groups of spare cells, so that a late
+Built with ``SPARES=1``, both levels carry groups of spare cells, so that a late
 functional fix can be wired in the metal layers alone, with the cells, their
 places and the fill unchanged. The spares are not RTL: the global placement
 stage inserts them (``flow/spares.tcl``), and the RTL stays frozen.
+Release 1.2 is built without them: its repairs come first, and the spare
+groups wait for a later release (README, open list).
 
 **Mix of one group.** 20 cells, 9.4 um of row, laid widest first over four
 rows (about 2.6 by 1.1 um):
@@ -826,10 +828,10 @@ almost all of it internal clock power: 0.36% of the tile's 16.1 mW, and about
 - Top: 21 groups at places that ``scripts/spare_places.py`` chose greedily
   for a reach of 25 um to a group's centre over the registers of the placed
   top, dropping a place within 3 um of an earlier one (``flow/top.mk`` lists
-  them). The registers come from the placed database of 1.2's first build:
+  them). The registers come from the placed database of the first spare-cell build:
   the places that the first build used, chosen for 27 um on release 1.1's
   placed top, left one register of ``drain`` 35.1 um from its nearest group
-  once the top was placed on the tile of 1.2 (runs/top_route.rst,
+  once the top was placed on the tile with spares (runs/top_route.rst,
   top_route_17). The spare stage comes after global placement, so the
   registers' places at global placement do not depend on the spares. The
   groups stand in the strip below row 1, in the west column beside the

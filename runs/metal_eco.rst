@@ -30,7 +30,7 @@ databases (``build/metal``) and were not released.
 tile_metal_1
 ------------
 
-The tile of the release run of 1.2 (tile_route_6, commit c03d42a; the same
+The tile of the first spare-cell build (tile_route_6, commit c03d42a; the same
 tile was built again at 050b97d). Patch: the output net ``_00893_`` of
 ``g_lane[1].u_lane.term_im[7]``, 18.0 um from ``spare_g05_buf_a`` with
 659.8 ps of setup slack at SS, re-driven through that buffer. The stage
@@ -68,7 +68,7 @@ made special around the route, which the stage does not do.
 top_metal_1
 -----------
 
-The top of the first build of 1.2 (top_route_17, commit c03d42a), whose
+The top of the first spare-cell build (top_route_17, commit c03d42a), whose
 spare places were replaced afterwards; the trial shows the stage at the top
 level and has to be made again on the released top. Patch
 (``tests/metal/idg_top.trial.tcl``): the output net ``_01658_`` of

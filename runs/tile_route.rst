@@ -250,11 +250,11 @@ database.
 tile_route_6
 ------------
 
-The tile of release 1.2, with 16 spare groups (doc/plan.rst, section Spare
+The tile with 16 spare groups (doc/plan.rst, section Spare
 cells), built from an empty build folder at commit c03d42a with ``make
 THREADS=8 SIGNOFF_JOBS=12 signoff`` in a clean clone (44 minutes to the
 views), and again at commit 050b97d, which changed only the record of its
-figures (see runs/release.rst, Release 1.2). The stages up to global
+figures (see runs/release.rst, Spare-cell builds). The stages up to global
 placement are those of tile_route_5; the spare stage then placed 320 cells
 in 16 groups of 2.35 by 1.08 um on the grid of four by four (reports/spares.txt).
 

@@ -1035,10 +1035,10 @@ as follows (SHA-256, GDS by ``scripts/gds_digest.py``):
 ``signoff run --release`` on that tile gave SIGNOFF PASS with 28 checks:
 setup +4.5 ps and hold +2.9 ps, 16.094 mW, the figures of tile_route_5.
 
-top_route_17 (first build of 1.2)
----------------------------------
+top_route_17 (first spare-cell build)
+-------------------------------------
 
-The top of the first build of release 1.2: a clean clone at commit c03d42a,
+The top of the first spare-cell build: a clean clone at commit c03d42a,
 build folder empty at the start, ``make THREADS=8 SIGNOFF_JOBS=12 signoff``,
 on the tile of tile_route_6. The spare stage placed 21 groups (420 cells) at
 the places chosen on top_route_16's placed registers for a reach of 27 um to
@@ -1102,7 +1102,7 @@ check-spares' other items, and the tile's own checks.
 top_route_18
 ------------
 
-The second build of 1.2: a clean clone at commit 050b97d, build folder
+The second spare-cell build: a clean clone at commit 050b97d, build folder
 empty at the start, ``make THREADS=8 SIGNOFF_JOBS=12 signoff``. Its tile
 came out byte for byte that of the first build (LEF, Liberty views, netlist,
 DEF and database; GDS equal with its dates zeroed; SPEF but for its date).
@@ -1126,7 +1126,7 @@ SRAM pins themselves (commit 8757c47, ``flow/top/eco_sram_hold.tcl``).
 top_route_19
 ------------
 
-top_route_18's routed database (the second build of 1.2), its ECO run again
+top_route_18's routed database (the second spare-cell build), its ECO run again
 at commit 9d76828: the scan hops' FF session back at the hops alone, and the
 new step ``flow/top/eco_sram_hold.tcl`` after it. The step timed the shift
 mode at FF on the routed database's extraction, with only the SRAM pins of
