@@ -457,3 +457,13 @@ Spare cells
 Release 1.2 holds no spare cells. The spare-cell stage and the metal-only ECO
 stage (*Vouvray-IDG plan*, section Spare cells) stay in the repository,
 built only with ``SPARES=1``, and were last built at commit 779a848.
+
+Estimates from the SRAM models
+==============================
+
+The SRAMs' Liberty is typical only, so the SRAM timing carries a 10% derate
+at every corner. These figures rest on it and are estimates:
+
+- every arc of the ``idg_top`` views whose path starts or ends at an SRAM,
+  among them the setup and hold of the stream inputs that write the banks;
+- the block's power and static drop, which take 4 mW for each SRAM.
