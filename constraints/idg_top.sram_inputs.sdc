@@ -2,10 +2,12 @@
 # never reads this file, and no stage but flow/top/eco_sram_hold.tcl does.
 #
 # The shift constraints, with every hold endpoint taken out of the hold
-# check but the SRAM pins, and those only for paths from the stream inputs.
-# Flat timing budgets the ports from the tile registers nearest the mean
-# clock arrival, earlier than the top's own port registers, and read these
-# paths 12 ps below the top alone in the first build of 1.2 (top_route_17).
+# check but two groups: the SRAM pins, for paths from the stream inputs, and
+# the register inputs, for paths from the AXI4-Lite inputs. Flat timing
+# budgets the ports from the tile registers nearest the mean clock arrival,
+# earlier than the top's own, and read both groups below zero at FF in
+# release 1.2's builds (top_route_20: -18.8 ps into the SRAMs; top_route_21:
+# -2.4 ps into tbl_wdata in shift mode).
 source constraints/idg_top.shift.sdc
 
 set sram_pins {}
@@ -23,14 +25,21 @@ foreach cell [get_cells *] {
     }
   }
 }
-set_false_path -hold -to $other_endpoints
 set_false_path -hold -to [all_outputs]
+set stream_inputs {}
+set axil_inputs {}
 set other_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {![string match {s_vis_*} $name] && ![string match {s_scr_*} $name]} {
+  if {[string match {s_vis_*} $name] || [string match {s_scr_*} $name]} {
+    lappend stream_inputs $port
+  } elseif {[string match {s_axil_*} $name]} {
+    lappend axil_inputs $port
+  } else {
     lappend other_inputs $port
   }
 }
 set_false_path -hold -from [all_registers -clock_pins] -to $sram_pins
-set_false_path -hold -from $other_inputs -to $sram_pins
+set_false_path -hold -from [concat $axil_inputs $other_inputs] -to $sram_pins
+set_false_path -hold -from [all_registers -clock_pins] -to $other_endpoints
+set_false_path -hold -from [concat $stream_inputs $other_inputs] -to $other_endpoints

@@ -145,13 +145,16 @@ idg_top_ECO_SCAN_HOLD_MARGIN := 10
 # than a BUFx12f is resized to it before the second route.
 idg_top_ECO_SCAN_BUFFER := BUFx12f_ASAP7_75t_L
 # Paths from the stream inputs into the SRAM write data missed hold at FF in
-# sign-off by up to 6.2 ps, and by 18.8 ps in flat timing (top_route_20). A wider FF hold session puts its buffers on the input stems
-# ahead of the stream header logic and breaks setup at SS (top_route_18), so
-# delay buffers go at the SRAM pins themselves, one pin a buffer. The step
-# times the ports from the register nearest its own mean clock arrival, which
-# on that build sat 13.5 ps after sign-off's reference and about 26 ps after
-# flat timing's, so each pin is brought to 30 ps at FF in the step's reading.
-idg_top_ECO_SRAM_HOLD_MARGIN := 30
+# sign-off by up to 6.2 ps, and by 18.8 ps in flat timing (top_route_20). A
+# wider FF hold session puts its buffers on the input stems ahead of the
+# stream header logic and breaks setup at SS (top_route_18), so delay
+# buffers go at the SRAM pins themselves, one pin a buffer, and at the
+# register inputs that the AXI4-Lite inputs reach, which flat timing read at
+# -2.4 ps in shift mode (top_route_21). The step times the ports from the
+# register nearest its own mean clock arrival, which sat 13.5 ps after
+# sign-off's reference and about 26 ps after flat timing's, so each pin is
+# brought to 34 ps at FF in the step's reading.
+idg_top_ECO_SRAM_HOLD_MARGIN := 34
 idg_top_ECO_SRAM_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 idg_top_GDS_FILES := $(BUILD)/idg_tile/6_final.gds
 idg_top_GDS_EMPTY := fakeram.*

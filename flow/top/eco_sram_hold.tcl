@@ -10,8 +10,9 @@ source flow/common.tcl
 # session, and setup missed by 67.6 ps at SS. So this step puts delay
 # buffers at the SRAM pins themselves, one pin a buffer, until each such pin
 # holds SRAM_HOLD_MARGIN at FF in the shift mode: the other loads of a stem
-# keep their wire. It runs on the routed database before the second route,
-# which lays the new nets.
+# keep their wire. The register inputs that the AXI4-Lite inputs reach get
+# the same treatment (constraints/idg_top.sram_inputs.sdc). It runs on the
+# routed database before the second route, which lays the new nets.
 set reports $::env(LEVEL_DIR)/reports
 set database $::env(LEVEL_DIR)/5_3_eco.odb
 read_db $database
@@ -40,13 +41,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# The step's constraints leave only its two groups in the hold check.
 proc sram_endpoints {margin} {
   set found {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend found [list $pin [get_property $path slack]]
-    }
+    if {[get_property $pin is_port]} continue
+    lappend found [list $pin [get_property $path slack]]
   }
   return $found
 }
@@ -89,9 +90,9 @@ global_route -end_incremental
 global_connect
 
 set handle [open $reports/5_3_eco_sram_hold.txt w]
-puts $handle "SRAM pins under $margin ps at FF (shift, paths from the stream inputs): [llength $start] before, worst $worst_before ps"
+puts $handle "SRAM and register pins under $margin ps at FF (shift, paths from the stream and AXI4-Lite inputs): [llength $start] before, worst $worst_before ps"
 puts $handle "delay buffers added: $added ($cell)"
-puts $handle "SRAM pins under $margin ps after, the new nets without wires: [llength $left]"
+puts $handle "pins under $margin ps after, the new nets without wires: [llength $left]"
 close $handle
 puts "sram hold: [llength $start] pins under $margin ps (worst $worst_before ps), $added buffers, [llength $left] left"
 write_db $database
