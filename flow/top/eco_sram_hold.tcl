@@ -62,7 +62,7 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign $item pin slack
     incr added
     set name sramhold_$added
-    lassign [[[ord::get_db_block] findITerm [get_full_name $pin]] getAvgXY] ok px py
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok px py
     insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
       -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
   }
