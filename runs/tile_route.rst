@@ -368,3 +368,19 @@ slack --record`` renewed the tile's slack figures (commit 050b97d), and the
 run with ``--release`` then passed every check, ``record`` and ``lock``
 included. The tile's LEF is byte for byte that of releases 1.0 and 1.1
 (``26f44c43``): the spares change no pin.
+
+tile_route_7 (release 1.2)
+--------------------------
+
+The tile of release 1.2, without spare cells, built from an empty build
+folder at commit 5c70b72 (``make THREADS=8``, 44 minutes to the views). Its
+RTL and flow settings are those of tile_route_5, and so are its results:
+the LEF is byte for byte the same (``26f44c43``), and every sign-off figure
+that ``runs/signoff.csv`` held for release 1.1 came out equal (setup
++4.546 ps, hold +2.896 ps, 12,581 timed endpoints, 2,895.8 um2 of cells,
+78,108 um of wire).
+
+Power and static IR drop now come from the SS corner, which the
+specification names (runs/top_ir.rst): 13.11 mW on the tile's bench, and a
+drop of 0.40% (2.49 mV) on VDD and 0.44% (2.77 mV) on VSS from the M6 pins.
+Release 1.1 gave 16.09 mW and 0.44% at TT.

@@ -1149,3 +1149,57 @@ here), which the SRAM write data needs and the header logic pays for at SS.
 The run was stopped before sign-off, when the session had to end; neither
 flat timing nor sign-off was run on it. The top with spares is therefore
 not closed (README, open list).
+
+top_route_20 (first build of release 1.2)
+-----------------------------------------
+
+The top with the repaired RTL of release 1.2 (``feeder`` and ``axil_regs``)
+and no spare cells, built in a clean clone whose build folder began empty:
+the tile at commit 5c70b72 (tile_route_7, runs/tile_route.rst) and the top
+from synthesis at 75e2970, ``make THREADS=8``. The flow is that of release
+1.1. After global routing setup stood at -21.5 ps at SS on 58 endpoints, all
+into ``post_acc_wdata`` from the accumulator reads; after detailed routing
+and the ECO the flow read +10.1 ps.
+
+Sign-off (``make signoff`` in the clone): every check passed but ``slack``
+and ``levels``. ``levels`` failed on the tile's ``record`` (the record still
+held the spare-cell tile's slack). ``slack`` failed hold at FF in both
+modes::
+
+    fail hold/func/FF: -0.006227 ns (at least 0), s_scr_tdata[122] to u_scr_q1.u_ram/wd_in[122]; 13 of 8358 endpoints miss
+    fail hold/shift/FF: -0.006427 ns (at least 0), s_scr_tdata[122] to u_scr_q1.u_ram/wd_in[122]; 13 of 11141 endpoints miss
+
+Flat timing at FF read the same paths at -18.8 ps (func) and -19.4 ps
+(shift). Sign-off budgets the stream inputs from ``u_post.pixel1[8]``, whose
+clock arrives at 274.5 ps at FF, and flat timing from a tile register about
+12 ps earlier. The SRAM clock arrives at 317.3 ps, so the write data needs
+about 101 ps of path at FF against 94.6 ps here. The flow's own FF sessions
+had repaired hold to 3 ps: they budget the ports from their own mean, which
+the step below measured at ``m_sg_tdata[41]`` (288.0 ps). Every other own
+check passed on this build.
+
+top_route_21
+------------
+
+top_route_20's routed database, its ECO run again at b2929bf with the hold
+step at the SRAM pins (``flow/top/eco_sram_hold.tcl``) set to 30 ps in its
+own reading. It found 145 SRAM pins under 30 ps (worst +7.3 ps) and put 242
+``BUFx2`` delay buffers at them. A first try at 18 ps (29 pins, 42 buffers)
+was stopped in its second route, once the offset of the step's port
+reference against sign-off's was measured.
+
+Sign-off (``signoff run --record``): SIGNOFF PASS, 29 checks. Setup +3.4 ps
+at SS, hold +2.6 ps at FF. Flat timing passed at SS (setup +0.2 ps, on
+``scan_out[6]`` in func mode, whose path crosses the channels from
+``u_tile3``) and in func mode at FF (hold +0.8 ps), and failed in shift
+mode at FF::
+
+    FAIL flat shift ff: hold slack -2.4 ps at 4 endpoints
+    s_axil_wdata[28] to tbl_wdata[28]   -2.4 ps
+    s_axil_wstrb[2]  to tbl_wstrb[2]    -1.7 ps
+    s_axil_wdata[29] to tbl_wdata[29]   -1.5 ps
+    s_axil_wdata[25] to tbl_wdata[25]   -0.2 ps
+
+The step read these at +23.7 to +26.0 ps, so its reading lies about 26 ps
+above flat timing's. The step now also takes the register inputs that the
+AXI4-Lite inputs reach, at 34 ps (top_route_22).
