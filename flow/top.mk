@@ -149,8 +149,8 @@ idg_top_ECO_SCAN_BUFFER := BUFx12f_ASAP7_75t_L
 # wider FF hold session puts its buffers on the input stems ahead of the
 # stream header logic and breaks setup at SS (top_route_18), so delay
 # buffers go at the SRAM pins themselves, one pin a buffer, and at the
-# register inputs that the AXI4-Lite inputs reach, which flat timing read at
-# -2.4 ps in shift mode (top_route_21). The step times the ports from the
+# register inputs that the other inputs reach, which flat timing read at
+# -2.4 ps (top_route_21, AXI4-Lite) and -2.0 ps (top_route_22, axil_phase). The step times the ports from the
 # register nearest its own mean clock arrival, which sat 13.5 ps after
 # sign-off's reference and about 26 ps after flat timing's, so each pin is
 # brought to 34 ps at FF in the step's reading.

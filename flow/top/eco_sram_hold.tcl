@@ -10,8 +10,8 @@ source flow/common.tcl
 # session, and setup missed by 67.6 ps at SS. So this step puts delay
 # buffers at the SRAM pins themselves, one pin a buffer, until each such pin
 # holds SRAM_HOLD_MARGIN at FF in the shift mode: the other loads of a stem
-# keep their wire. The register inputs that the AXI4-Lite inputs reach get
-# the same treatment (constraints/idg_top.sram_inputs.sdc). It runs on the
+# keep their wire. The register inputs that the other inputs reach get the
+# same treatment (constraints/idg_top.sram_inputs.sdc). It runs on the
 # routed database before the second route, which lays the new nets.
 set reports $::env(LEVEL_DIR)/reports
 set database $::env(LEVEL_DIR)/5_3_eco.odb
