@@ -428,6 +428,51 @@ so every figure that crosses a macro is an estimate.
      - 0
      - n/a
      - 82,122 (die)
+   * - tile_route_7
+     - tile
+     - GDS, sign-off (``--release``), release 1.2
+     - +4.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 4,480 (die)
+   * - top_route_20
+     - top
+     - GDS, sign-off (fails slack: hold at FF), first build of 1.2
+     - +7.0
+     - 0
+     - -6.2
+     - 0
+     - 0
+     - 82,122 (die)
+   * - top_route_21
+     - top
+     - ECO with SRAM hold step, sign-off (flat FF fails)
+     - +3.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 82,122 (die)
+   * - top_route_22
+     - top
+     - ECO, hold step over AXI4-Lite inputs, sign-off (flat FF fails)
+     - +3.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 82,122 (die)
+   * - top_route_23
+     - top
+     - GDS, sign-off (``--release``), release 1.2
+     - {TOP_SU_SS}
+     - 0
+     - {TOP_H_FF}
+     - 0
+     - 0
+     - 82,122 (die)
    * - tile_metal_1
      - tile
      - metal-only ECO on tile_route_6, sign-off subset
@@ -455,21 +500,24 @@ Records:
 - ``tile_cts.rst``: the tile's clock trees and the corrected skew reading.
 - ``tile_route.rst``: the routed tile, the patches that extraction dropped,
   its sign-off figures, the tile again on the shifted M6 grid, and the tile
-  with spare cells (tile_route_6).
+  with spare cells (tile_route_6), and the tile of release 1.2
+  (tile_route_7).
 - ``top_cts.rst``: the top's clock trees, from the delayed AXI4-Lite branch
   to the balanced port registers.
 - ``top_route.rst``: the routed top, its router markers on the rotated row,
   the shifted M6 grid that removed them, both runs' sign-off and flat
   timing figures, and the ECOs and sign-off of the top with closed channels
-  (top_route_10 to top_route_16, the last the release run of 1.1), and the
-  tops with spare cells (top_route_17 onwards).
+  (top_route_10 to top_route_16, the last the release run of 1.1), the
+  tops with spare cells (top_route_17 to top_route_19), and the tops of
+  release 1.2 with the ECO's hold step (top_route_20 to top_route_23).
 - ``top_channels.rst``: the channels between the tiles closed to cells, from
   top_place_4 to top_place_12.
 - ``top_ir.rst``: the static IR drop at SS with the chip's bumps as the top's
   sources, from 86.4 um per rail down to a bump over every strap pair.
 - ``release.rst``: the release runs, tile_route_5 and top_route_9 (1.0) and
   top_route_16 on the same tile (1.1), with both levels' verdicts and the
-  own checks, and the builds of 1.2 so far (not released).
+  own checks, release 1.2 (tile_route_7, top_route_23), and the spare-cell
+  builds (not released).
 - ``metal_eco.rst``: the metal-only ECO stage and its trials on spare cells.
 - ``signoff.csv``: the figures that sign-off compares on its next run.
 - ``mutant_base.rst``: the bench failed on the design as Yosys reads it.

@@ -1,10 +1,124 @@
-Release 1.2 (not released)
-==========================
+Release 1.2
+===========
 
-Release 1.2 adds spare cells at both levels (doc/plan.rst, section Spare
-cells). It was not released: no ``make signoff`` on a build of it has yet
-ended with every check passing at both levels. Release 1.1 stays the
-signed-off release. The builds so far:
+Release 1.2 repairs four faults of release 1.1's top-level RTL that are seen
+at the ports (doc/plan.rst, section RTL freeze), each with a bench run that
+fails on 1.1's RTL, and signs off the static IR drop at SS with the chip's
+bump pads as the top's sources (runs/top_ir.rst). It holds no spare cells.
+
+Build
+-----
+
+A clean clone whose build folder began empty. The tile was built there at
+commit 5c70b72 (tile_route_7) and the top from synthesis at 75e2970
+(top_route_20), whose inputs up to the ECO are those of the release commit
+97ecf60. The top's ECO was then run again three times on copies of that
+routed database, in clones at b2929bf, 60f84c3 and 97ecf60, as the hold
+step's scope grew (top_route_21 to top_route_23, runs/top_route.rst). The
+release top is top_route_23: ``make THREADS=8 idg_top-gds idg_top-views``
+in the clone at 97ecf60 rebuilt it from its ECO on, and content stamps found
+every earlier stage current. Sign-off and the own checks ran in that clone.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - idg_tile
+     - idg_top
+   * - ``signoff run --release`` (clone at 97ecf60)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+
+Both runs compared the lock and passed it. ``signoff/pending`` is empty.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - tile_route_7
+     - top_route_23
+   * - setup, func, SS / TT / FF (ps)
+     - +4.5 / +76.0 / +104.5
+     - +4.4 / +119.8 / +182.2
+   * - setup, shift, SS (ps)
+     - +3,106.1
+     - +310.0
+   * - hold, func and shift, SS / TT / FF (ps)
+     - +17.8 / +11.4 / +2.9
+     - +12.8 / +7.7 / +2.2
+   * - TNS
+     - 0
+     - 0
+   * - clock skew, latency at SS, clock slew at TT (ps)
+     - 38.8, 212.8, 20.4
+     - 42.7, 477.4, 32.9
+   * - static IR drop at SS, VDD and VSS
+     - 0.40% (2.49 mV), 0.44% (2.77 mV)
+     - 1.79% (11.3 mV), 1.89% (11.9 mV)
+   * - power at SS
+     - 13.11 mW
+     - 172.98 mW (169.39 mW in tiles and SRAMs)
+   * - placed cells, utilization
+     - 19,997, 69.6%
+     - 25,275, 65.7%
+   * - router markers, DRC, LVS
+     - 0, PASS, PASS
+     - 0, PASS, PASS
+
+Own checks
+----------
+
+All in the same clone, on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func SS
+     - PASS: setup +4.3 ps, hold +12.8 ps, skew 67.8 ps, tile insertion
+       235.4 to 235.5 ps
+   * - flat timing, func FF
+     - PASS: hold +0.8 ps (``s_scr_tdata[102]`` into ``u_scr_q0.u_ram``),
+       skew 51.7 ps, insertion 139.9 ps
+   * - flat timing, shift SS and FF
+     - PASS: setup +323.7 ps (SS), hold +12.8 ps (SS) and +1.3 ps (FF)
+   * - chain hops, hold at FF
+     - feeder +57.5, tile to tile +82.2, U-turn +142.9, return +61.6 and
+       +79.7, last tile into the bus +29.6, return bus +13.0 ps
+   * - check-channels
+     - PASS: 2.232 um in each row (six channels), 8.088 um between the rows;
+       0 cells in channels beyond the 10 spine buffers
+   * - check-floorplan
+     - PASS: tile starting utilization 57.91%; 393 stream pins west to east
+       as ``s_vis``, ``s_scr``, ``m_sg``; pin sides at both levels
+   * - check-slvt
+     - PASS: tile 7.4% (1,480 of 19,997), top 5.7% (1,444 of 25,275)
+   * - check-chain-pins
+     - PASS: 1,218 partner pairs within one track, 3,248 tile pins on top
+       tracks
+   * - check-scan-tile, check-scan-top
+     - PASS: 2 and 20 chains shifted (1,210 and 1,211 flops in each tile,
+       689 to 690 in the top's own), non-inverting, no chain ending on a
+       synchronizer's first stage
+   * - check-reset-x
+     - PASS: 7 checks at the tile and 14 at the top
+   * - check-faults
+     - PASS: each check failed on its broken input
+   * - handoff-files, handoff-faults
+     - PASS: pin order at both levels; views within 2 ps at SS and FF
+       (1,222 and 1,478 figures); both checks failed on broken inputs
+
+Spare-cell builds (not released)
+================================
+
+The spare cells at both levels (doc/plan.rst, section Spare cells) were
+built and not released: no ``make signoff`` on a build with them ended with
+every check passing at both levels, and release 1.2 was built without them.
+The builds, made while the flow placed spares by default:
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +161,7 @@ What each failure changed:
 The last top of the second build (top_route_19, runs/top_route.rst) ended
 with setup -12.8 ps at SS on one endpoint and 14 scan-enable pins over the
 slew limit at FF in the flow's final report, and was stopped before
-sign-off. Release 1.2 is to be built again from an empty build folder at
-its release commit once the top closes.
+sign-off. The spare cells then gave way to the repairs of release 1.2.
 
 Release 1.1
 ===========
