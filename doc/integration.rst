@@ -11,11 +11,13 @@ mode and at 200 MHz in scan shift. What is seen at the ports and registers is
 specified in *Vouvray-IDG interface*, and the floorplan, clocking and budgets
 in *Vouvray-IDG plan*.
 
-Both levels are signed off (SIGNOFF PASS, also with ``--release``). The
-figures below come from the release run of 1.1, top_route_16 on the tile of
-tile_route_5, built by ``make signoff`` in a clean clone whose build folder
-began empty, at commit 5c33105 (runs/release.rst, Release 1.1), and from the
-checks made on those databases. Each one names its source. Release 1.0
+Both levels are signed off (SIGNOFF PASS with ``--release``). The figures
+below come from the release run of 1.2, top_route_23 on the tile of
+tile_route_7, at commit 97ecf60 (runs/release.rst, Release 1.2), and from
+the checks made on those databases. Each one names its source. The tile is
+that of release 1.1, and its LEF is byte for byte the same; figures that
+name top_route_16 or tile_route_5 were read on release 1.1 and hold for the
+same pins and outline. Release 1.0
 (commit 09a247f) has the same outline, south edge and pin order; it differs
 in the west edge's offsets and in the channel between the tile rows (see
 `Placement and abutment`_).
@@ -146,10 +148,12 @@ pair and its own net's crossing. Coarser bumps leave the block above its
 share: on a 43.2 um grid the top drops 3.9% on VDD and 4.3% on VSS.
 
 The specification allows 3% static drop on each rail at SS, at the workload's
-power with 4 mW for each SRAM. The block takes all of it, and its sign-off
-allows 2.5% at the top level, fed from the bumps above, and 0.5% inside each
-tile, fed at its M6 pins. The drop in the bumps, the package and the chip up
-to the pads is outside the block's figure.
+power with 4 mW for each SRAM. The block's sign-off allows 2.5% at the top
+level, fed from the bumps above, and 0.5% inside each tile, fed at its M6
+pins. The drop in the bumps, the package and the chip up
+to the pads is outside the block's figure, and the chip's share is the 3%
+less the drops of both levels, which add (1.89% at the top and 0.44% in a
+tile leave 0.67%).
 
 .. list-table:: Static IR drop at SS
    :header-rows: 1
@@ -162,11 +166,11 @@ to the pads is outside the block's figure.
    * - ``idg_top``
      - 2.5%
      - VDD 1.79% (11.3 mV), VSS 1.89% (11.9 mV)
-     - signoff ir, bump sources, top of 75e2970
+     - top_route_23, signoff ir, bump sources
    * - ``idg_tile``
      - 0.5%
      - VDD 0.40% (2.49 mV), VSS 0.44% (2.77 mV)
-     - signoff ir, M6 pins as sources
+     - tile_route_7, signoff ir, M6 pins as sources
 
 Clock
 =====
@@ -191,16 +195,16 @@ while the host uses the AXI4-Lite port or applies ``axil_rst_n``.
    * - ``clk`` to the block's clock sinks, view's clock-tree path
      - 236.0 to 485.2 ps
      - 145.8 to 297.3 ps
-     - top_route_16 views
+     - top_route_16 views (release 1.1)
    * - tile insertion, from the first clock cell inside a tile to its
        latest register
      - 235.4 to 235.5 ps
      - 139.9 ps
-     - top_route_16, flat timing
+     - top_route_23, flat timing
    * - skew across the tiles and the top
-     - 66.4 ps
-     - 45.8 ps
-     - top_route_16, flat timing
+     - 67.8 ps
+     - 51.7 ps
+     - top_route_23, flat timing
 
 The clock sinks of the view include the tile clock pins, with each tile's
 own tree behind them, and the SRAM clock pins. The specification allows
@@ -404,7 +408,7 @@ clock to output of every stream, AXI4-Lite and scan output and the setup and
 hold of every stream and AXI4-Lite input. In the tile it compares every
 chain pin and ``scan_out``. The tolerance and its reason are given in
 *Vouvray-IDG plan*, section Hand-off views. The check also reports what a
-user of the views cannot see, and on tile_route_5 and top_route_16 it found
+user of the views cannot see, and on tile_route_7 and top_route_23 it found
 the following.
 
 - The tile's view gives its inputs scalar setup and hold constraints, so a
@@ -434,22 +438,22 @@ the following.
    * - OCV on setup, at most
      - 27.6
      - 17.5
-     - 42.7
-     - 25.9
+     - 42.8
+     - 25.8
    * - OCV on hold, at most
      - 19.3
      - 10.5
-     - 36.9
-     - 20.8
+     - 39.0
+     - 21.8
    * - clock to output above the early arrival, at most
      - 21.4
      - 10.8
-     - 112.8
-     - 59.1
+     - 149.9
+     - 86.8
 
 Every compared figure of the views lay within the 2 ps tolerance of its
-routed database: 1,222 at each corner of the tile and 1,494 at each corner
-of the top (``make handoff``, release run).
+routed database: 1,222 at each corner of the tile and 1,478 at each corner
+of the top (``make handoff``, release run of 1.2).
 
 Spare cells
 ===========

@@ -32,7 +32,10 @@ Sign-off
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 30 checks
 
-Both runs compared the lock and passed it. ``signoff/pending`` is empty.
+Both runs compared the lock and passed it. ``signoff/pending`` is empty. The
+top's ``record`` compared against top_route_21's figures, within 2%, and
+``signoff run --record --only placement,routing,slack,power,size,exceptions,constrained``
+on top_route_23 then renewed ``runs/signoff.csv``.
 
 .. list-table:: Sign-off figures
    :header-rows: 1

@@ -12,16 +12,16 @@ idg_tile,synth_cells,17346
 idg_tile,timed_endpoints,12581
 idg_tile,wire_length_um,78108.4
 idg_top,bench_subgrid_cycles,16384
-idg_top,cell_area_um2,3449.19
+idg_top,cell_area_um2,3461.15
 idg_top,core_area_um2,79642.9
 idg_top,die_area_um2,82122.2
 idg_top,excepted_endpoints,8
 idg_top,exceptions,9
-idg_top,hold_slack_ns,0.002631
+idg_top,hold_slack_ns,0.002247
 idg_top,max_delays_ns,0.889
 idg_top,period_ns,0.889
-idg_top,power_mw,172.98
-idg_top,setup_slack_ns,0.003402
+idg_top,power_mw,172.982
+idg_top,setup_slack_ns,0.004437
 idg_top,synth_cells,18795
 idg_top,timed_endpoints,19885
-idg_top,wire_length_um,294637
+idg_top,wire_length_um,294787

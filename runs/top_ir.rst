@@ -108,8 +108,11 @@ without another bump map, reads the same::
 The two levels then add up to 2.19% on VDD and 2.33% on VSS, within 3%. A coarser bump pitch needs wider M8 and M9
 straps, which is a change of the layout.
 
-Not covered: the released top will differ from the top of 75e2970 by a few
-hundred cells of control logic. SRAM power is their Liberty's and the 4 mW
+The release top (top_route_23, runs/top_route.rst), which differs from the
+top of 75e2970 in the ECO's delay buffers, gave the same figures in its
+``--release`` run: VDD 1.7917% (11.3 mV), VSS 1.8857% (11.9 mV).
+
+Not covered: SRAM power is their Liberty's and the 4 mW
 that the specification takes for each, so the top's figures are estimates,
 and the activity comes from a run without cell delays, so glitch power is
 left out.
