@@ -67,7 +67,7 @@ Open, or known weaknesses:
 - The return bus's second stage (`ret_post`) still stands beside the first in the west column (x 35.5 to 39.1 um), not along the bus. Two placements along the bus were tried and withdrawn: top_route_4 ended chain 19 far from its port, and top_route_13 (fixed at the input of `post` on the closed channels) left the east tiles' scan output chain on M2, 12.5 ps short at SS after global routing (doc/plan.rst, section Return bus).
 - The bench drives the late-filled-bank route to a return spacing of 17 or 19 cycles only through the counts and the preamble; the same hold covers it.
 - In the spacing run, the two toggles of `CTRL.run` land inside the first pass of their subgrids by timing (a window of about 2,500 cycles); the run checks only that no beat of that subgrid has left before run is set again.
-- The feeder's register of the previous pass's *last* flag, held at 1, would change no output under any sequence of flags that was tried, so a mutant there would survive; the draw of this release did not hit it.
+- The feeder's register of the previous pass's *last* flag, held at 1, would by reasoning change no output under any sequence of flags (not simulated), so a mutant there would survive; the draw of this release did not hit it.
 - `signoff/pending` is empty; nothing is waived.
 - Three mutant survivors at the top change no port in any cycle (`runs/mutant_base.rst`).
 - The SRAM models are typical only, so every figure through a macro is an estimate, and the top's power takes 4 mW for each SRAM.
